@@ -18,6 +18,7 @@
     "rtl/swq_eng_queue.sv",
     "rtl/swq_fetch_port.sv",
     "rtl/swq_ingress.sv",
+    "rtl/swq_read_column.sv",
     "rtl/swq_mbist.sv",
     "rtl/swq_response.sv",
     "rtl/swq_ring_stop.sv",

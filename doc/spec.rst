@@ -198,7 +198,9 @@ The ring stop (ring clock) forwards each slot in one cycle. It takes one
 request addressed to it at a time and hands it to the core over a
 four-phase request and acknowledge handshake with held data. The core
 side makes the access on a core-clock configuration bus to the slices or
-to the top's registers, and the answer crosses back the same way. The
+to the top's registers, and the answer crosses back the same way. A
+slice's answer is registered in its column before it crosses the spine to
+the configuration master, one cycle after the slice's ``cfg_rvalid``. The
 stop places the answer in the first empty slot, or in the first slot that
 carries a request to the stop, which it takes in the same cycle. Requests
 that find the stop busy stay on the ring and come round again.

@@ -66,9 +66,10 @@ swq_slice_SYNTH_LIBS = $(SRAM_LIBS)
 swq_slice_SYNTH_LEFS = $(SRAM_LEFS)
 
 # Modules that keep their borders in synthesis. Each dispatch column's lane
-# gates stay apart from the other columns', so they can be placed at it.
+# gates and each read column's registers stay apart from the other columns',
+# so they can be placed at it.
 swq_slice_SYNTH_KEEP :=
-swq_top_SYNTH_KEEP := swq_disp_column
+swq_top_SYNTH_KEEP := swq_disp_column swq_read_column
 
 kit-env = DONT_USE='$(DONT_USE)' TECH_LEF='$(TECH_LEF)' STD_LEFS='$(STD_LEFS)' STD_LIBS='$(STD_LIBS)' \
     FAST_STD_LIBS='$(FAST_STD_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS)

@@ -794,15 +794,54 @@ module swq_top #(
   );
 
   // CONFIGURATION READ LANE
-  logic        cfg_rvalid;
-  logic [31:0] cfg_rdata;
+  // A register in each column takes the answer off the slices' pins, so that
+  // the crossing to the west cap starts at a top register.
+  logic [3:0]      column_rvalid;
+  logic [4*32-1:0] column_rdata;
+  logic            cfg_rvalid;
+  logic [31:0]     cfg_rdata;
+
+  swq_read_column u_read_column_0 (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .slice_rvalid ({slice_cfg_rvalid[4], slice_cfg_rvalid[0]}),
+    .slice_rdata  ({slice_cfg_rdata[159:128], slice_cfg_rdata[31:0]}),
+    .rvalid       (column_rvalid[0]),
+    .rdata        (column_rdata[31:0])
+  );
+
+  swq_read_column u_read_column_1 (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .slice_rvalid ({slice_cfg_rvalid[5], slice_cfg_rvalid[1]}),
+    .slice_rdata  ({slice_cfg_rdata[191:160], slice_cfg_rdata[63:32]}),
+    .rvalid       (column_rvalid[1]),
+    .rdata        (column_rdata[63:32])
+  );
+
+  swq_read_column u_read_column_2 (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .slice_rvalid ({slice_cfg_rvalid[6], slice_cfg_rvalid[2]}),
+    .slice_rdata  ({slice_cfg_rdata[223:192], slice_cfg_rdata[95:64]}),
+    .rvalid       (column_rvalid[2]),
+    .rdata        (column_rdata[95:64])
+  );
+
+  swq_read_column u_read_column_3 (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .slice_rvalid ({slice_cfg_rvalid[7], slice_cfg_rvalid[3]}),
+    .slice_rdata  ({slice_cfg_rdata[255:224], slice_cfg_rdata[127:96]}),
+    .rvalid       (column_rvalid[3]),
+    .rdata        (column_rdata[127:96])
+  );
 
   always_comb begin
-    cfg_rvalid = 1'b0;
+    cfg_rvalid = |column_rvalid;
     cfg_rdata = '0;
-    for (int s = 0; s < 8; s++) begin
-      cfg_rvalid = cfg_rvalid | slice_cfg_rvalid[s];
-      cfg_rdata = cfg_rdata | slice_cfg_rdata[32*s +: 32];
+    for (int k = 0; k < 4; k++) begin
+      cfg_rdata = cfg_rdata | column_rdata[32*k +: 32];
     end
   end
 

@@ -151,7 +151,7 @@ set place {}
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     for {set column 0} {$column < 4} {incr column} {
-        if {[in_unit $name [list [format $column_unit $column]]]} {
+        if {[in_unit $name [lmap unit $column_units {format $unit $column}]]} {
             dict set place $inst column_${column}_[column_band $inst]
         }
     }

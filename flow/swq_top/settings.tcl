@@ -55,7 +55,7 @@ set edge_layers_vertical {M3 M5}
 set west_cap_units {u_ctrl u_ingress u_response u_tag_pool u_cmpl_table u_axi_wr u_fetch_port
     u_done_lane u_core_reset_sync}
 set east_cap_units {u_dispatch}
-set column_unit {u_dispatch.u_column_%d}
+set column_units {u_dispatch.u_column_%d u_read_column_%d}
 set column_pins {disp_*}
 set column_margin 4.0               ;# beyond the first and last dispatch pin
 set column_inset 4.0                ;# column regions span the spine less this at both rows
