@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 LEVELS := swq_slice swq_top
 
-.PHONY: all ci bench early model signoff clean macro-views
+.PHONY: all ci bench early model signoff clean macro-views bump-sources
 
 all: ci
 
@@ -20,6 +20,14 @@ $(BUILD)/macro_views/%.lib: $(KIT_LIB)/%.lib scripts/macro_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_power_view.py $< $@
 macro-views: $(MACRO_POWER_VIEWS)
+
+# BUMP FEED POINTS
+# The top's [power] sources follow its M9 straps. This writes them afresh and
+# fails when the lines in the sign-off configuration differ.
+bump-sources: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< > $(BUILD)/swq_top/bump_sources.toml
+	grep '^sources\.' signoff/swq_top.toml > $(BUILD)/swq_top/bump_sources.committed
+	grep -v '^#' $(BUILD)/swq_top/bump_sources.toml | diff -q - $(BUILD)/swq_top/bump_sources.committed
 
 include model/model.mk
 include ci.mk
