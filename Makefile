@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 LEVELS := swq_slice swq_top
 
-.PHONY: all ci bench early model signoff clean macro-views bump-sources
+.PHONY: all ci bench early model signoff clean macro-views bump-sources bump-sources-case
 
 all: ci
 
@@ -29,9 +29,17 @@ bump-sources: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
 	grep '^sources\.' signoff/swq_top.toml > $(BUILD)/swq_top/bump_sources.committed
 	grep -v '^#' $(BUILD)/swq_top/bump_sources.toml | diff -q - $(BUILD)/swq_top/bump_sources.committed
 
+# A grid without VDD straps on M9 must be refused.
+bump-sources-case: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
+	awk -f tests/cases/bump_sources/no_vdd_m9.awk $< > $(BUILD)/swq_top/bump_case.def
+	if python3 scripts/bump_sources.py $(BUILD)/swq_top/bump_case.def > /dev/null; then \
+	    echo "no_vdd_m9: passed, but must fail"; exit 1; \
+	else echo "no_vdd_m9: refused, as it must be"; fi
+
 include model/model.mk
 include ci.mk
 include tools/gls.mk
+include signoff.mk
 
 # TESTBENCH
 # Lock, design, bench and mutant checks of both levels.

@@ -1,0 +1,17 @@
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each level in turn,
+# and the project's own checks. Every part runs, and the target fails at the
+# end if any part failed. SIGNOFF_ARGS passes options to both sign-off runs,
+# such as --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := flat-timing layout-targets scan-shift gls-tap-bist xprop-check bump-sources bump-sources-case
+
+signoff: macro-views layout
+	@failed=""; \
+	signoff run signoff/swq_slice.toml $(SIGNOFF_ARGS) || failed="$$failed swq_slice"; \
+	signoff run signoff/swq_top.toml $(SIGNOFF_ARGS) || failed="$$failed swq_top"; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF PARTS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PARTS RAN: swq_slice swq_top $(SIGNOFF_PARTS); each sign-off verdict is its run's last line"
