@@ -39,6 +39,8 @@ bump-sources-case: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
 include model/model.mk
 include ci.mk
 include tools/gls.mk
+include tools/targets.mk
+include tools/flat.mk
 include signoff.mk
 
 # TESTBENCH
