@@ -179,6 +179,15 @@ endef
 $(eval $(call gds-rules,swq_slice))
 $(eval $(call gds-rules,swq_top))
 
+# Without the slice's LEF the reader makes an empty macro, and the mirrored
+# south row lands below the die, which the stream must refuse.
+gds-case: $(TOP)/final/swq_top.def $(SLICE_GDS)
+	@if $(PYTHON_EXE) scripts/stream_gds.py --def $(TOP)/final/swq_top.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(STD_LEFS) \
+	    --gds $(SLICE_GDS) $(KIT_GDS) --empty 'fakeram*' --out $(TOP)/logs/gds_case.gds > $(TOP)/logs/gds_case.log 2>&1; then \
+	    echo "gds-case: streamed without the slice's LEF, but must be refused"; exit 1; \
+	else tail -n 1 $(TOP)/logs/gds_case.log; echo "gds-case: refused, as it must be"; fi
+
 # VIEWS
 # An abstract and timing views at the slow, typical and fast corners of the
 # routed level, each corner in a session of its own, from a copy of the

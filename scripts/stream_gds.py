@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -16,12 +18,17 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # The technology's LEF paths count from the DEF's folder, so the LEFs are
-    # named in full here; a via that went missing would only warn.
+    # The reader takes LEF paths from the DEF's folder and makes an empty
+    # macro, with only a warning, for a LEF that it does not find there. A
+    # mirrored block then lands outside the die, so the paths go in full.
+    lefs = [os.path.abspath(path) for path in args.lef]
+    absent = [path for path in lefs if not os.path.isfile(path)]
+    if absent:
+        sys.exit(f"LEF not found: {' '.join(absent)}")
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = lefs
     options.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()
@@ -45,6 +52,26 @@ def main():
                 missing.append(cell.name)
     if missing:
         sys.exit(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
+
+    # Every block lies inside the die. Rails and their vias at the die's
+    # edge stand out by half a rail, so 0.1 um is allowed.
+    with open(args.def_file) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                def_units = float(line.split()[3])
+            if line.startswith("DIEAREA"):
+                numbers = [float(value) / def_units for value in re.findall(r"-?\d+", line)]
+                break
+        else:
+            sys.exit(f"{args.def_file}: no DIEAREA")
+    die = db.DBox(numbers[0], numbers[1], numbers[2], numbers[3]).enlarged(0.1, 0.1).to_itype(layout.dbu)
+    block_size = int(5.0 / layout.dbu)
+    blocks = [instance for instance in top.each_inst()
+              if instance.bbox().width() > block_size and instance.bbox().height() > block_size]
+    outside = [f"{instance.cell.name} at {instance.dbbox()}" for instance in blocks
+               if not die.contains(instance.bbox().p1) or not die.contains(instance.bbox().p2)]
+    if outside:
+        sys.exit(f"{len(outside)} blocks outside the die {die.to_dtype(layout.dbu)}: {'; '.join(outside[:5])}")
 
     # Only the design's own tree goes out: cells of the kit's files that
     # nothing places are dropped.
