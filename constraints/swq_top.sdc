@@ -1,10 +1,12 @@
 # Modes func, bist, shift and capture come from the sign-off configuration as
 # MODE. The layout flow reads this file with MODE flow: functional clocking
-# with scan_en left free, so that shift paths get hold repair.
+# with scan_en left free, so that shift paths get hold repair. It reads it
+# again with MODE flow_test, test clocking with scan_en free, for hold repair
+# on the registers that the test clock muxes hand to core_clk.
 if {![info exists MODE]} {
     set MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 }
-set test_mode [expr {$MODE in {shift capture}}]
+set test_mode [expr {$MODE in {shift capture flow_test}}]
 
 # CLOCKS
 # In shift and capture the test clock muxes hand the ring and TAP registers
@@ -51,6 +53,10 @@ switch $MODE {
         # Functional clocking; scan_en stays free so that the layout flow
         # repairs hold on the shift paths too.
         set_case_analysis 0 [get_ports scan_mode]
+    }
+    flow_test {
+        # Test clocking with scan_en free, for hold repair in the layout flow.
+        set_case_analysis 1 [get_ports scan_mode]
     }
 }
 

@@ -51,6 +51,17 @@ estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE
 repair_after_tree $hold_margin $hold_cells
+
+# TEST CLOCKING
+# In shift and capture the test clock muxes hand the ring and TAP registers
+# to core_clk about 75 ps after the core's own registers, so their inputs
+# need hold under test clocking as well.
+set ::MODE flow_test
+read_sdc $::env(SDC_FILE)
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+read_constraints
 detailed_placement
 check_placement -verbose
 

@@ -94,7 +94,7 @@ proc build_slice_chain {slice step cell} {
     for {set index 1} {$index <= $count} {incr index} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "slice_clock_${slice}_$index"]
         [$buffer findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "slice_clock_${slice}_$index"]
+        set previous [odb::dbNet_create $block "slice_clock_${slice}_${index}_net"]
         $previous setSigType CLOCK
         [$buffer findITerm Y] connect $previous
         set share [expr {double($index) / $count}]
@@ -137,7 +137,7 @@ proc build_slice_clocks {slices lib_file chain_cell chain_step pad_cell delay_ce
     set root_x [expr {double([$root_box xMin]) / [dbu]}]
     set root_y [expr {double([$root_box yMax]) / [dbu]}]
     set branch [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] slice_clock_branch]
-    set slice_branch_net [odb::dbNet_create $block slice_clock_branch]
+    set slice_branch_net [odb::dbNet_create $block slice_clock_branch_net]
     $slice_branch_net setSigType CLOCK
     [$branch findITerm A] connect $port_net
     [$branch findITerm Y] connect $slice_branch_net

@@ -106,6 +106,9 @@ proc inside_spine {y} {
 # gets a trunk at a height of its own: a first station where the driver meets
 # the spine, then a station at each tap that the trunk passes on its way to
 # the last, and more between them where taps lie over a station pitch apart.
+# The rise from the driver's height to the trunk's counts into the first gap:
+# a trunk at the far side of the spine otherwise began with a segment of up
+# to 350 um, whose edges reached 0.5 ns at SS.
 # A tap of more than one load gets a tap buffer on the trunk, which drives
 # the loads, so that the trunk carries only the next station and the taps
 # beside it. The net of a tap with more loads than station_fanout (the
@@ -117,9 +120,11 @@ proc inside_spine {y} {
 # the stations between taps.
 proc plan_side {driver_x driver_y taps height share} {
     set pitch $::station_pitch
-    set trunk [list [list $driver_x [inside_spine $driver_y]]]
+    set start_y [inside_spine $driver_y]
+    set rise [expr {$height >= $start_y ? 1 : -1}]
+    set trunk [list [list $driver_x $start_y]]
     set served [list {}]
-    set last 0.0
+    set last [expr {-abs($height - $start_y)}]
     set count [llength $taps]
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $taps $index] reach x bin
@@ -129,7 +134,11 @@ proc plan_side {driver_x driver_y taps height share} {
         set side [expr {$x >= $driver_x ? 1 : -1}]
         for {set count_between 1} {$count_between <= $between} {incr count_between} {
             set at [expr {$last + $step * ($count_between - 0.25 + 0.5 * $share)}]
-            lappend trunk [list [expr {$driver_x + $side * $at}] $height]
+            if {$at < 0} {
+                lappend trunk [list $driver_x [expr {$height + $rise * $at}]]
+            } else {
+                lappend trunk [list [expr {$driver_x + $side * $at}] $height]
+            }
             lappend served {}
         }
         set last [expr {$last + $step * $between}]
