@@ -106,9 +106,10 @@ proc inside_spine {y} {
 # gets a trunk at a height of its own: a first station where the driver meets
 # the spine, then a station at each tap that the trunk passes on its way to
 # the last, and more between them where taps lie over a station pitch apart.
-# The rise from the driver's height to the trunk's counts into the first gap:
-# a trunk at the far side of the spine otherwise began with a segment of up
-# to 350 um, whose edges reached 0.5 ns at SS.
+# The rise from the driver's height to the trunk's counts into the first gap,
+# and the drop from the trunk to a lone load into the gap that reaches it: a
+# trunk at the far side of the spine otherwise began or ended with a segment
+# of up to 400 um, whose edges reached 0.5 to 0.6 ns at SS.
 # A tap of more than one load gets a tap buffer on the trunk, which drives
 # the loads, so that the trunk carries only the next station and the taps
 # beside it. The net of a tap with more loads than station_fanout (the
@@ -128,12 +129,16 @@ proc plan_side {driver_x driver_y taps height share} {
     set count [llength $taps]
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $taps $index] reach x bin
-        set gap [expr {$reach - $last}]
+        set drop 0.0
+        if {[llength $bin] == 1} {
+            set drop [expr {abs([lindex $bin 0 2] - $height)}]
+        }
+        set gap [expr {$reach + $drop - $last}]
         set between [expr {max(0, int(ceil($gap / $pitch - 1e-6)) - 1)}]
         set step [expr {$gap / ($between + 1)}]
         set side [expr {$x >= $driver_x ? 1 : -1}]
         for {set count_between 1} {$count_between <= $between} {incr count_between} {
-            set at [expr {$last + $step * ($count_between - 0.25 + 0.5 * $share)}]
+            set at [expr {min($reach, $last + $step * ($count_between - 0.25 + 0.5 * $share))}]
             if {$at < 0} {
                 lappend trunk [list $driver_x [expr {$height + $rise * $at}]]
             } else {
@@ -141,7 +146,7 @@ proc plan_side {driver_x driver_y taps height share} {
             }
             lappend served {}
         }
-        set last [expr {$last + $step * $between}]
+        set last [expr {min($reach, $last + $step * $between)}]
         if {$index < $count - 1 && $reach - $last > $pitch / 4} {
             lappend trunk [list $x $height]
             lappend served {}
