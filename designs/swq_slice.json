@@ -42,6 +42,7 @@
       "rtl/swq_fetch_port.sv",
       "rtl/swq_ingress.sv",
       "rtl/swq_read_column.sv",
+      "rtl/swq_reset_mux.sv",
       "rtl/swq_response.sv",
       "rtl/swq_ring_stop.sv",
       "rtl/swq_rr_arb.sv",

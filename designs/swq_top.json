@@ -19,6 +19,7 @@
     "rtl/swq_fetch_port.sv",
     "rtl/swq_ingress.sv",
     "rtl/swq_read_column.sv",
+    "rtl/swq_reset_mux.sv",
     "rtl/swq_mbist.sv",
     "rtl/swq_response.sv",
     "rtl/swq_ring_stop.sv",

@@ -69,7 +69,13 @@ module swq_ctrl #(
     .q   (ring_rst_sync)
   );
 
-  assign ring_reset_n = scan_mode ? ring_rst_n : ring_rst_sync;
+  swq_reset_mux u_ring_reset_mux (
+    .rst0_n (ring_rst_sync),
+    .rst1_n (ring_rst_n),
+    .sel    (scan_mode),
+    .rst_n  (ring_reset_n)
+  );
+
   assign tap_reset_n  = tap_trst_n | scan_mode;
 
   // RING STOP

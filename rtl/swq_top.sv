@@ -101,7 +101,12 @@ module swq_top #(
   );
 
   // The port drives the reset directly in scan mode, so that test controls it.
-  assign rst_n = scan_mode ? core_rst_n : core_reset_sync_n;
+  swq_reset_mux u_core_reset_mux (
+    .rst0_n (core_reset_sync_n),
+    .rst1_n (core_rst_n),
+    .sel    (scan_mode),
+    .rst_n  (rst_n)
+  );
 
   // SLICE PORTS
   logic [7:0]      sub_valid;
