@@ -142,20 +142,25 @@ $(eval $(call layout-stage,swq_top,6_cts,$(TOP)/5_place.odb,flow/swq_top/cts.tcl
 
 # ROUTING
 # Global route with the repairs on its wires, fill, detailed route, and the
-# final files with their parasitics, for both levels alike.
+# final files with their parasitics, for both levels alike. $(3) is the
+# routed stage that the final files come from.
 define route-stages
 $(eval $(call layout-stage,$(1),7_grt,$(BUILD)/$(1)/6_cts.odb,flow/common/groute.tcl,,$(2)))
 $(eval $(call layout-stage,$(1),8_fill,$(BUILD)/$(1)/7_grt.odb,flow/common/fill.tcl,,$(2)))
 $(eval $(call layout-stage,$(1),9_route,$(BUILD)/$(1)/8_fill.odb,flow/common/droute.tcl,,$(2)))
 
-$(BUILD)/$(1)/stamps/10_final: $(BUILD)/$(1)/9_route.odb $(2) FORCE
-	$$(call update-stamp,$(BUILD)/$(1)/9_route.odb $(2) flow/common/final.tcl flow/common/kit.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/final_reports.tcl flow/$(1)/macro_clocks.tcl flow/$(1)/slice_clocks.tcl) $$($(1)_SDC) $$(PNR_HOOKS),$$(PNR_VERSION) $$(STD_LIBS) $$(FAST_STD_LIBS))
+$(BUILD)/$(1)/stamps/10_final: $(BUILD)/$(1)/$(3).odb $(2) FORCE
+	$$(call update-stamp,$(BUILD)/$(1)/$(3).odb $(2) flow/common/final.tcl flow/common/kit.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/final_reports.tcl flow/$(1)/macro_clocks.tcl flow/$(1)/slice_clocks.tcl) $$($(1)_SDC) $$(PNR_HOOKS),$$(PNR_VERSION) $$(STD_LIBS) $$(FAST_STD_LIBS))
 
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef &: $(BUILD)/$(1)/stamps/10_final
-	$$(call timed,$(1),$$(call layout-env,$(1)) $$(call run-pnr,$(1),flow/common/final.tcl,10_final),10_final)
+	$$(call timed,$(1),ROUTED_STAGE=$(3) $$(call layout-env,$(1)) $$(call run-pnr,$(1),flow/common/final.tcl,10_final),10_final)
 endef
-$(eval $(call route-stages,swq_slice,))
-$(eval $(call route-stages,swq_top,$(SLICE_LIB) $(SLICE_FAST_LIB)))
+$(eval $(call route-stages,swq_slice,,9_route))
+$(eval $(call route-stages,swq_top,$(SLICE_LIB) $(SLICE_FAST_LIB),9_eco))
+
+# ECO
+# The top's last slew misses are mended on the routed database.
+$(eval $(call layout-stage,swq_top,9_eco,$(TOP)/9_route.odb,flow/swq_top/eco.tcl,,$(SLICE_LIB) $(SLICE_FAST_LIB)))
 
 # GDS
 # Streamed by KLayout with the kit's layer map, the cells kept as instances.

@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
 
-load_stage 9_route slow_fast 1
+# The routed stage, after any ECO.
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_route"}]
+load_stage $routed slow_fast 1
 set final $results/final
 file mkdir $final
 

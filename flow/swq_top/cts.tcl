@@ -56,7 +56,9 @@ repair_after_tree $hold_margin $hold_cells
 # In shift and capture the test clock muxes hand the ring and TAP registers
 # to core_clk about 75 ps after the core's own registers, so their inputs
 # need hold under test clocking as well. The resets are plain inputs of the
-# test clock there, so the functional mode's hold exception on them goes.
+# test clock there, so the functional mode's hold exception on them goes,
+# and their test-mode input delays go again once the flow's constraints are
+# back, which time them by their bound alone.
 set ::MODE flow_test
 read_sdc $::env(SDC_FILE)
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
@@ -64,6 +66,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints
+unset_input_delay [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 detailed_placement
 check_placement -verbose
 

@@ -53,7 +53,7 @@ set edge_layers_vertical {M3 M5}
 # that their wires go straight into the spine. Cells of the top itself (the
 # polarity inverters behind the registers, mostly) go with their driver.
 set west_cap_units {u_ctrl u_ingress u_response u_tag_pool u_cmpl_table u_axi_wr u_fetch_port
-    u_done_lane u_core_reset_sync}
+    u_done_lane u_core_reset_sync u_core_reset_mux}
 set east_cap_units {u_dispatch}
 set column_units {u_dispatch.u_column_%d u_read_column_%d}
 set column_pins {disp_*}
@@ -108,6 +108,18 @@ foreach vt {R L SL} {
     }
 }
 set final_reports {final_reports.tcl}
+
+# ECO
+# After routing, buffers on the nets that still miss the slew limit, and
+# plain filler where the legalizer moved cells, since decaps carry metal that
+# the routed wires do not avoid.
+set eco_buffer_cell BUFx12f_ASAP7_75t_L
+set eco_fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLER FILLERxp5} {
+        lappend eco_fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # CLOCK TREE
 # As in the slice, with wider clusters over the caps' register arrays. The
