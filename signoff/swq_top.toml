@@ -48,9 +48,41 @@ lib = { slow = "build/swq_slice/views/swq_slice_SS.lib", typical = "build/swq_sl
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement"
+reason = "scan chains and lockup latches are stitched after global placement, which rewires the slices' scan inputs"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain leaves a slice or changes clock, which hold shift data half a cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_axi_arsize[0]", "rd_axi_arsize[1]", "rd_axi_arsize[2]", "rd_axi_arburst[0]", "rd_axi_arburst[1]"]
+reason = "every descriptor read is an INCR burst of 64-byte beats (interface: AXI4 read manager)"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_axi_awid[0]", "wr_axi_awid[1]", "wr_axi_awid[2]", "wr_axi_awid[3]", "wr_axi_awlen[0]", "wr_axi_awlen[1]", "wr_axi_awlen[2]", "wr_axi_awlen[3]", "wr_axi_awlen[4]", "wr_axi_awlen[5]", "wr_axi_awlen[6]", "wr_axi_awlen[7]", "wr_axi_awsize[0]", "wr_axi_awsize[1]", "wr_axi_awsize[2]", "wr_axi_awburst[0]", "wr_axi_awburst[1]", "wr_axi_wlast", "wr_axi_wstrb[0]", "wr_axi_wstrb[1]", "wr_axi_wstrb[2]", "wr_axi_wstrb[3]", "wr_axi_wstrb[4]", "wr_axi_wstrb[5]", "wr_axi_wstrb[6]", "wr_axi_wstrb[7]", "wr_axi_wstrb[8]", "wr_axi_wstrb[9]", "wr_axi_wstrb[10]", "wr_axi_wstrb[11]", "wr_axi_wstrb[12]", "wr_axi_wstrb[13]", "wr_axi_wstrb[14]", "wr_axi_wstrb[15]", "wr_axi_wstrb[16]", "wr_axi_wstrb[17]", "wr_axi_wstrb[18]", "wr_axi_wstrb[19]", "wr_axi_wstrb[20]", "wr_axi_wstrb[21]", "wr_axi_wstrb[22]", "wr_axi_wstrb[23]", "wr_axi_wstrb[24]", "wr_axi_wstrb[25]", "wr_axi_wstrb[26]", "wr_axi_wstrb[27]", "wr_axi_wstrb[28]", "wr_axi_wstrb[29]", "wr_axi_wstrb[30]", "wr_axi_wstrb[31]"]
+reason = "every completion record is one full 32-byte INCR beat with write ID 0 (interface: AXI4 write manager)"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_axi_awaddr[0]", "wr_axi_awaddr[1]", "wr_axi_awaddr[2]", "wr_axi_awaddr[3]", "wr_axi_awaddr[4]"]
+reason = "completion records are 32-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_axi_wdata[8]", "wr_axi_wdata[9]", "wr_axi_wdata[10]", "wr_axi_wdata[11]", "wr_axi_wdata[12]", "wr_axi_wdata[13]", "wr_axi_wdata[14]", "wr_axi_wdata[15]", "wr_axi_wdata[23]", "wr_axi_wdata[24]", "wr_axi_wdata[25]", "wr_axi_wdata[26]", "wr_axi_wdata[27]", "wr_axi_wdata[28]", "wr_axi_wdata[29]", "wr_axi_wdata[30]", "wr_axi_wdata[31]", "wr_axi_wdata[58]", "wr_axi_wdata[59]", "wr_axi_wdata[60]", "wr_axi_wdata[61]", "wr_axi_wdata[62]", "wr_axi_wdata[63]", "wr_axi_wdata[64]", "wr_axi_wdata[65]", "wr_axi_wdata[66]", "wr_axi_wdata[67]", "wr_axi_wdata[68]", "wr_axi_wdata[69]", "wr_axi_wdata[70]", "wr_axi_wdata[71]", "wr_axi_wdata[72]", "wr_axi_wdata[73]", "wr_axi_wdata[74]", "wr_axi_wdata[75]", "wr_axi_wdata[76]", "wr_axi_wdata[77]", "wr_axi_wdata[78]", "wr_axi_wdata[79]", "wr_axi_wdata[80]", "wr_axi_wdata[81]", "wr_axi_wdata[82]", "wr_axi_wdata[83]", "wr_axi_wdata[84]", "wr_axi_wdata[85]", "wr_axi_wdata[86]", "wr_axi_wdata[87]", "wr_axi_wdata[88]", "wr_axi_wdata[89]", "wr_axi_wdata[90]", "wr_axi_wdata[91]", "wr_axi_wdata[92]", "wr_axi_wdata[93]", "wr_axi_wdata[94]", "wr_axi_wdata[95]", "wr_axi_wdata[96]", "wr_axi_wdata[97]", "wr_axi_wdata[98]", "wr_axi_wdata[99]", "wr_axi_wdata[100]", "wr_axi_wdata[101]", "wr_axi_wdata[102]", "wr_axi_wdata[103]", "wr_axi_wdata[104]", "wr_axi_wdata[105]", "wr_axi_wdata[106]", "wr_axi_wdata[107]", "wr_axi_wdata[108]", "wr_axi_wdata[109]", "wr_axi_wdata[110]", "wr_axi_wdata[111]", "wr_axi_wdata[112]", "wr_axi_wdata[113]", "wr_axi_wdata[114]", "wr_axi_wdata[115]", "wr_axi_wdata[116]", "wr_axi_wdata[117]", "wr_axi_wdata[118]", "wr_axi_wdata[119]", "wr_axi_wdata[120]", "wr_axi_wdata[121]", "wr_axi_wdata[122]", "wr_axi_wdata[123]", "wr_axi_wdata[124]", "wr_axi_wdata[125]", "wr_axi_wdata[126]", "wr_axi_wdata[127]", "wr_axi_wdata[128]", "wr_axi_wdata[129]", "wr_axi_wdata[130]", "wr_axi_wdata[131]", "wr_axi_wdata[132]", "wr_axi_wdata[133]", "wr_axi_wdata[134]", "wr_axi_wdata[135]", "wr_axi_wdata[136]", "wr_axi_wdata[137]", "wr_axi_wdata[138]", "wr_axi_wdata[139]", "wr_axi_wdata[140]", "wr_axi_wdata[141]", "wr_axi_wdata[142]", "wr_axi_wdata[143]", "wr_axi_wdata[144]", "wr_axi_wdata[145]", "wr_axi_wdata[146]", "wr_axi_wdata[147]", "wr_axi_wdata[148]", "wr_axi_wdata[149]", "wr_axi_wdata[150]", "wr_axi_wdata[151]", "wr_axi_wdata[152]", "wr_axi_wdata[153]", "wr_axi_wdata[154]", "wr_axi_wdata[155]", "wr_axi_wdata[156]", "wr_axi_wdata[157]", "wr_axi_wdata[158]", "wr_axi_wdata[159]", "wr_axi_wdata[160]", "wr_axi_wdata[161]", "wr_axi_wdata[162]", "wr_axi_wdata[163]", "wr_axi_wdata[164]", "wr_axi_wdata[165]", "wr_axi_wdata[166]", "wr_axi_wdata[167]", "wr_axi_wdata[168]", "wr_axi_wdata[169]", "wr_axi_wdata[170]", "wr_axi_wdata[171]", "wr_axi_wdata[172]", "wr_axi_wdata[173]", "wr_axi_wdata[174]", "wr_axi_wdata[175]", "wr_axi_wdata[176]", "wr_axi_wdata[177]", "wr_axi_wdata[178]", "wr_axi_wdata[179]", "wr_axi_wdata[180]", "wr_axi_wdata[181]", "wr_axi_wdata[182]", "wr_axi_wdata[183]", "wr_axi_wdata[184]", "wr_axi_wdata[185]", "wr_axi_wdata[186]", "wr_axi_wdata[187]", "wr_axi_wdata[188]", "wr_axi_wdata[189]", "wr_axi_wdata[190]", "wr_axi_wdata[191]", "wr_axi_wdata[192]", "wr_axi_wdata[193]", "wr_axi_wdata[194]", "wr_axi_wdata[195]", "wr_axi_wdata[196]", "wr_axi_wdata[197]", "wr_axi_wdata[198]", "wr_axi_wdata[199]", "wr_axi_wdata[200]", "wr_axi_wdata[201]", "wr_axi_wdata[202]", "wr_axi_wdata[203]", "wr_axi_wdata[204]", "wr_axi_wdata[205]", "wr_axi_wdata[206]", "wr_axi_wdata[207]", "wr_axi_wdata[208]", "wr_axi_wdata[209]", "wr_axi_wdata[210]", "wr_axi_wdata[211]", "wr_axi_wdata[212]", "wr_axi_wdata[213]", "wr_axi_wdata[214]", "wr_axi_wdata[215]", "wr_axi_wdata[216]", "wr_axi_wdata[217]", "wr_axi_wdata[218]", "wr_axi_wdata[219]", "wr_axi_wdata[220]", "wr_axi_wdata[221]", "wr_axi_wdata[222]", "wr_axi_wdata[223]", "wr_axi_wdata[224]", "wr_axi_wdata[225]", "wr_axi_wdata[226]", "wr_axi_wdata[227]", "wr_axi_wdata[228]", "wr_axi_wdata[229]", "wr_axi_wdata[230]", "wr_axi_wdata[231]", "wr_axi_wdata[232]", "wr_axi_wdata[233]", "wr_axi_wdata[234]", "wr_axi_wdata[235]", "wr_axi_wdata[236]", "wr_axi_wdata[237]", "wr_axi_wdata[238]", "wr_axi_wdata[239]", "wr_axi_wdata[240]", "wr_axi_wdata[241]", "wr_axi_wdata[242]", "wr_axi_wdata[243]", "wr_axi_wdata[244]", "wr_axi_wdata[245]", "wr_axi_wdata[246]", "wr_axi_wdata[247]", "wr_axi_wdata[248]", "wr_axi_wdata[249]", "wr_axi_wdata[250]", "wr_axi_wdata[251]", "wr_axi_wdata[252]", "wr_axi_wdata[253]", "wr_axi_wdata[254]", "wr_axi_wdata[255]"]
+reason = "reserved fields of the completion record are zero (interface: completion record)"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_axi_rlast", "wr_axi_bid[0]", "wr_axi_bid[1]", "wr_axi_bid[2]", "wr_axi_bid[3]"]
+reason = "the fetch port counts each burst's beats itself, and the write manager uses one ID, so RLAST and BID carry nothing new"
+
 
 # SUPPLY
 # The bumps feed the M9 straps under their pads. The two lines below are
@@ -59,3 +91,49 @@ reason = "scan chains and lockup latches are stitched after global placement"
 # Generated by scripts/bump_sources.py from the top's grid: 7 rows of 18 bumps.
 sources.VDD = [["M9", 18.700, 11.075], ["M9", 18.700, 18.075], ["M9", 18.700, 25.075], ["M9", 6.200, 11.075], ["M9", 6.200, 18.075], ["M9", 6.200, 25.075], ["M9", 118.700, 11.075], ["M9", 118.700, 18.075], ["M9", 118.700, 25.075], ["M9", 106.200, 11.075], ["M9", 106.200, 18.075], ["M9", 106.200, 25.075], ["M9", 218.700, 11.075], ["M9", 218.700, 18.075], ["M9", 218.700, 25.075], ["M9", 206.200, 11.075], ["M9", 206.200, 18.075], ["M9", 206.200, 25.075], ["M9", 318.700, 11.075], ["M9", 318.700, 18.075], ["M9", 318.700, 25.075], ["M9", 306.200, 11.075], ["M9", 306.200, 18.075], ["M9", 306.200, 25.075], ["M9", 418.700, 11.075], ["M9", 418.700, 18.075], ["M9", 418.700, 25.075], ["M9", 406.200, 11.075], ["M9", 406.200, 18.075], ["M9", 406.200, 25.075], ["M9", 518.700, 11.075], ["M9", 518.700, 18.075], ["M9", 518.700, 25.075], ["M9", 506.200, 11.075], ["M9", 506.200, 18.075], ["M9", 506.200, 25.075], ["M9", 618.700, 11.075], ["M9", 618.700, 18.075], ["M9", 618.700, 25.075], ["M9", 606.200, 11.075], ["M9", 606.200, 18.075], ["M9", 606.200, 25.075], ["M9", 718.700, 11.075], ["M9", 718.700, 18.075], ["M9", 718.700, 25.075], ["M9", 706.200, 11.075], ["M9", 706.200, 18.075], ["M9", 706.200, 25.075], ["M9", 818.700, 11.075], ["M9", 818.700, 18.075], ["M9", 818.700, 25.075], ["M9", 806.200, 11.075], ["M9", 806.200, 18.075], ["M9", 806.200, 25.075], ["M9", 68.700, 61.075], ["M9", 68.700, 68.075], ["M9", 68.700, 75.075], ["M9", 56.200, 61.075], ["M9", 56.200, 68.075], ["M9", 56.200, 75.075], ["M9", 168.700, 61.075], ["M9", 168.700, 68.075], ["M9", 168.700, 75.075], ["M9", 156.200, 61.075], ["M9", 156.200, 68.075], ["M9", 156.200, 75.075], ["M9", 268.700, 61.075], ["M9", 268.700, 68.075], ["M9", 268.700, 75.075], ["M9", 256.200, 61.075], ["M9", 256.200, 68.075], ["M9", 256.200, 75.075], ["M9", 368.700, 61.075], ["M9", 368.700, 68.075], ["M9", 368.700, 75.075], ["M9", 356.200, 61.075], ["M9", 356.200, 68.075], ["M9", 356.200, 75.075], ["M9", 468.700, 61.075], ["M9", 468.700, 68.075], ["M9", 468.700, 75.075], ["M9", 456.200, 61.075], ["M9", 456.200, 68.075], ["M9", 456.200, 75.075], ["M9", 568.700, 61.075], ["M9", 568.700, 68.075], ["M9", 568.700, 75.075], ["M9", 556.200, 61.075], ["M9", 556.200, 68.075], ["M9", 556.200, 75.075], ["M9", 668.700, 61.075], ["M9", 668.700, 68.075], ["M9", 668.700, 75.075], ["M9", 656.200, 61.075], ["M9", 656.200, 68.075], ["M9", 656.200, 75.075], ["M9", 768.700, 61.075], ["M9", 768.700, 68.075], ["M9", 768.700, 75.075], ["M9", 756.200, 61.075], ["M9", 756.200, 68.075], ["M9", 756.200, 75.075], ["M9", 868.700, 61.075], ["M9", 868.700, 68.075], ["M9", 868.700, 75.075], ["M9", 856.200, 61.075], ["M9", 856.200, 68.075], ["M9", 856.200, 75.075], ["M9", 18.700, 111.075], ["M9", 18.700, 118.075], ["M9", 18.700, 125.075], ["M9", 6.200, 111.075], ["M9", 6.200, 118.075], ["M9", 6.200, 125.075], ["M9", 118.700, 111.075], ["M9", 118.700, 118.075], ["M9", 118.700, 125.075], ["M9", 106.200, 111.075], ["M9", 106.200, 118.075], ["M9", 106.200, 125.075], ["M9", 218.700, 111.075], ["M9", 218.700, 118.075], ["M9", 218.700, 125.075], ["M9", 206.200, 111.075], ["M9", 206.200, 118.075], ["M9", 206.200, 125.075], ["M9", 318.700, 111.075], ["M9", 318.700, 118.075], ["M9", 318.700, 125.075], ["M9", 306.200, 111.075], ["M9", 306.200, 118.075], ["M9", 306.200, 125.075], ["M9", 418.700, 111.075], ["M9", 418.700, 118.075], ["M9", 418.700, 125.075], ["M9", 406.200, 111.075], ["M9", 406.200, 118.075], ["M9", 406.200, 125.075], ["M9", 518.700, 111.075], ["M9", 518.700, 118.075], ["M9", 518.700, 125.075], ["M9", 506.200, 111.075], ["M9", 506.200, 118.075], ["M9", 506.200, 125.075], ["M9", 618.700, 111.075], ["M9", 618.700, 118.075], ["M9", 618.700, 125.075], ["M9", 606.200, 111.075], ["M9", 606.200, 118.075], ["M9", 606.200, 125.075], ["M9", 718.700, 111.075], ["M9", 718.700, 118.075], ["M9", 718.700, 125.075], ["M9", 706.200, 111.075], ["M9", 706.200, 118.075], ["M9", 706.200, 125.075], ["M9", 818.700, 111.075], ["M9", 818.700, 118.075], ["M9", 818.700, 125.075], ["M9", 806.200, 111.075], ["M9", 806.200, 118.075], ["M9", 806.200, 125.075], ["M9", 68.700, 161.075], ["M9", 68.700, 168.075], ["M9", 68.700, 175.075], ["M9", 56.200, 161.075], ["M9", 56.200, 168.075], ["M9", 56.200, 175.075], ["M9", 168.700, 161.075], ["M9", 168.700, 168.075], ["M9", 168.700, 175.075], ["M9", 156.200, 161.075], ["M9", 156.200, 168.075], ["M9", 156.200, 175.075], ["M9", 268.700, 161.075], ["M9", 268.700, 168.075], ["M9", 268.700, 175.075], ["M9", 256.200, 161.075], ["M9", 256.200, 168.075], ["M9", 256.200, 175.075], ["M9", 368.700, 161.075], ["M9", 368.700, 168.075], ["M9", 368.700, 175.075], ["M9", 356.200, 161.075], ["M9", 356.200, 168.075], ["M9", 356.200, 175.075], ["M9", 468.700, 161.075], ["M9", 468.700, 168.075], ["M9", 468.700, 175.075], ["M9", 456.200, 161.075], ["M9", 456.200, 168.075], ["M9", 456.200, 175.075], ["M9", 568.700, 161.075], ["M9", 568.700, 168.075], ["M9", 568.700, 175.075], ["M9", 556.200, 161.075], ["M9", 556.200, 168.075], ["M9", 556.200, 175.075], ["M9", 668.700, 161.075], ["M9", 668.700, 168.075], ["M9", 668.700, 175.075], ["M9", 656.200, 161.075], ["M9", 656.200, 168.075], ["M9", 656.200, 175.075], ["M9", 768.700, 161.075], ["M9", 768.700, 168.075], ["M9", 768.700, 175.075], ["M9", 756.200, 161.075], ["M9", 756.200, 168.075], ["M9", 756.200, 175.075], ["M9", 868.700, 161.075], ["M9", 868.700, 168.075], ["M9", 868.700, 175.075], ["M9", 856.200, 161.075], ["M9", 856.200, 168.075], ["M9", 856.200, 175.075], ["M9", 18.700, 211.075], ["M9", 18.700, 218.075], ["M9", 18.700, 225.075], ["M9", 6.200, 211.075], ["M9", 6.200, 218.075], ["M9", 6.200, 225.075], ["M9", 118.700, 211.075], ["M9", 118.700, 218.075], ["M9", 118.700, 225.075], ["M9", 106.200, 211.075], ["M9", 106.200, 218.075], ["M9", 106.200, 225.075], ["M9", 218.700, 211.075], ["M9", 218.700, 218.075], ["M9", 218.700, 225.075], ["M9", 206.200, 211.075], ["M9", 206.200, 218.075], ["M9", 206.200, 225.075], ["M9", 318.700, 211.075], ["M9", 318.700, 218.075], ["M9", 318.700, 225.075], ["M9", 306.200, 211.075], ["M9", 306.200, 218.075], ["M9", 306.200, 225.075], ["M9", 418.700, 211.075], ["M9", 418.700, 218.075], ["M9", 418.700, 225.075], ["M9", 406.200, 211.075], ["M9", 406.200, 218.075], ["M9", 406.200, 225.075], ["M9", 518.700, 211.075], ["M9", 518.700, 218.075], ["M9", 518.700, 225.075], ["M9", 506.200, 211.075], ["M9", 506.200, 218.075], ["M9", 506.200, 225.075], ["M9", 618.700, 211.075], ["M9", 618.700, 218.075], ["M9", 618.700, 225.075], ["M9", 606.200, 211.075], ["M9", 606.200, 218.075], ["M9", 606.200, 225.075], ["M9", 718.700, 211.075], ["M9", 718.700, 218.075], ["M9", 718.700, 225.075], ["M9", 706.200, 211.075], ["M9", 706.200, 218.075], ["M9", 706.200, 225.075], ["M9", 818.700, 211.075], ["M9", 818.700, 218.075], ["M9", 818.700, 225.075], ["M9", 806.200, 211.075], ["M9", 806.200, 218.075], ["M9", 806.200, 225.075], ["M9", 68.700, 261.075], ["M9", 68.700, 268.075], ["M9", 68.700, 275.075], ["M9", 56.200, 261.075], ["M9", 56.200, 268.075], ["M9", 56.200, 275.075], ["M9", 168.700, 261.075], ["M9", 168.700, 268.075], ["M9", 168.700, 275.075], ["M9", 156.200, 261.075], ["M9", 156.200, 268.075], ["M9", 156.200, 275.075], ["M9", 268.700, 261.075], ["M9", 268.700, 268.075], ["M9", 268.700, 275.075], ["M9", 256.200, 261.075], ["M9", 256.200, 268.075], ["M9", 256.200, 275.075], ["M9", 368.700, 261.075], ["M9", 368.700, 268.075], ["M9", 368.700, 275.075], ["M9", 356.200, 261.075], ["M9", 356.200, 268.075], ["M9", 356.200, 275.075], ["M9", 468.700, 261.075], ["M9", 468.700, 268.075], ["M9", 468.700, 275.075], ["M9", 456.200, 261.075], ["M9", 456.200, 268.075], ["M9", 456.200, 275.075], ["M9", 568.700, 261.075], ["M9", 568.700, 268.075], ["M9", 568.700, 275.075], ["M9", 556.200, 261.075], ["M9", 556.200, 268.075], ["M9", 556.200, 275.075], ["M9", 668.700, 261.075], ["M9", 668.700, 268.075], ["M9", 668.700, 275.075], ["M9", 656.200, 261.075], ["M9", 656.200, 268.075], ["M9", 656.200, 275.075], ["M9", 768.700, 261.075], ["M9", 768.700, 268.075], ["M9", 768.700, 275.075], ["M9", 756.200, 261.075], ["M9", 756.200, 268.075], ["M9", 756.200, 275.075], ["M9", 868.700, 261.075], ["M9", 868.700, 268.075], ["M9", 868.700, 275.075], ["M9", 856.200, 261.075], ["M9", 856.200, 268.075], ["M9", 856.200, 275.075], ["M9", 18.700, 311.075], ["M9", 18.700, 318.075], ["M9", 18.700, 325.075], ["M9", 6.200, 311.075], ["M9", 6.200, 318.075], ["M9", 6.200, 325.075], ["M9", 118.700, 311.075], ["M9", 118.700, 318.075], ["M9", 118.700, 325.075], ["M9", 106.200, 311.075], ["M9", 106.200, 318.075], ["M9", 106.200, 325.075], ["M9", 218.700, 311.075], ["M9", 218.700, 318.075], ["M9", 218.700, 325.075], ["M9", 206.200, 311.075], ["M9", 206.200, 318.075], ["M9", 206.200, 325.075], ["M9", 318.700, 311.075], ["M9", 318.700, 318.075], ["M9", 318.700, 325.075], ["M9", 306.200, 311.075], ["M9", 306.200, 318.075], ["M9", 306.200, 325.075], ["M9", 418.700, 311.075], ["M9", 418.700, 318.075], ["M9", 418.700, 325.075], ["M9", 406.200, 311.075], ["M9", 406.200, 318.075], ["M9", 406.200, 325.075], ["M9", 518.700, 311.075], ["M9", 518.700, 318.075], ["M9", 518.700, 325.075], ["M9", 506.200, 311.075], ["M9", 506.200, 318.075], ["M9", 506.200, 325.075], ["M9", 618.700, 311.075], ["M9", 618.700, 318.075], ["M9", 618.700, 325.075], ["M9", 606.200, 311.075], ["M9", 606.200, 318.075], ["M9", 606.200, 325.075], ["M9", 718.700, 311.075], ["M9", 718.700, 318.075], ["M9", 718.700, 325.075], ["M9", 706.200, 311.075], ["M9", 706.200, 318.075], ["M9", 706.200, 325.075], ["M9", 818.700, 311.075], ["M9", 818.700, 318.075], ["M9", 818.700, 325.075], ["M9", 806.200, 311.075], ["M9", 806.200, 318.075], ["M9", 806.200, 325.075]]
 sources.VSS = [["M9", 65.500, 11.075], ["M9", 65.500, 18.075], ["M9", 65.500, 25.075], ["M9", 165.500, 11.075], ["M9", 165.500, 18.075], ["M9", 165.500, 25.075], ["M9", 265.500, 11.075], ["M9", 265.500, 18.075], ["M9", 265.500, 25.075], ["M9", 365.500, 11.075], ["M9", 365.500, 18.075], ["M9", 365.500, 25.075], ["M9", 465.500, 11.075], ["M9", 465.500, 18.075], ["M9", 465.500, 25.075], ["M9", 565.500, 11.075], ["M9", 565.500, 18.075], ["M9", 565.500, 25.075], ["M9", 665.500, 11.075], ["M9", 665.500, 18.075], ["M9", 665.500, 25.075], ["M9", 765.500, 11.075], ["M9", 765.500, 18.075], ["M9", 765.500, 25.075], ["M9", 865.500, 11.075], ["M9", 865.500, 18.075], ["M9", 865.500, 25.075], ["M9", 15.500, 61.075], ["M9", 15.500, 68.075], ["M9", 15.500, 75.075], ["M9", 115.500, 61.075], ["M9", 115.500, 68.075], ["M9", 115.500, 75.075], ["M9", 215.500, 61.075], ["M9", 215.500, 68.075], ["M9", 215.500, 75.075], ["M9", 315.500, 61.075], ["M9", 315.500, 68.075], ["M9", 315.500, 75.075], ["M9", 415.500, 61.075], ["M9", 415.500, 68.075], ["M9", 415.500, 75.075], ["M9", 515.500, 61.075], ["M9", 515.500, 68.075], ["M9", 515.500, 75.075], ["M9", 615.500, 61.075], ["M9", 615.500, 68.075], ["M9", 615.500, 75.075], ["M9", 715.500, 61.075], ["M9", 715.500, 68.075], ["M9", 715.500, 75.075], ["M9", 815.500, 61.075], ["M9", 815.500, 68.075], ["M9", 815.500, 75.075], ["M9", 65.500, 111.075], ["M9", 65.500, 118.075], ["M9", 65.500, 125.075], ["M9", 165.500, 111.075], ["M9", 165.500, 118.075], ["M9", 165.500, 125.075], ["M9", 265.500, 111.075], ["M9", 265.500, 118.075], ["M9", 265.500, 125.075], ["M9", 365.500, 111.075], ["M9", 365.500, 118.075], ["M9", 365.500, 125.075], ["M9", 465.500, 111.075], ["M9", 465.500, 118.075], ["M9", 465.500, 125.075], ["M9", 565.500, 111.075], ["M9", 565.500, 118.075], ["M9", 565.500, 125.075], ["M9", 665.500, 111.075], ["M9", 665.500, 118.075], ["M9", 665.500, 125.075], ["M9", 765.500, 111.075], ["M9", 765.500, 118.075], ["M9", 765.500, 125.075], ["M9", 865.500, 111.075], ["M9", 865.500, 118.075], ["M9", 865.500, 125.075], ["M9", 15.500, 161.075], ["M9", 15.500, 168.075], ["M9", 15.500, 175.075], ["M9", 115.500, 161.075], ["M9", 115.500, 168.075], ["M9", 115.500, 175.075], ["M9", 215.500, 161.075], ["M9", 215.500, 168.075], ["M9", 215.500, 175.075], ["M9", 315.500, 161.075], ["M9", 315.500, 168.075], ["M9", 315.500, 175.075], ["M9", 415.500, 161.075], ["M9", 415.500, 168.075], ["M9", 415.500, 175.075], ["M9", 515.500, 161.075], ["M9", 515.500, 168.075], ["M9", 515.500, 175.075], ["M9", 615.500, 161.075], ["M9", 615.500, 168.075], ["M9", 615.500, 175.075], ["M9", 715.500, 161.075], ["M9", 715.500, 168.075], ["M9", 715.500, 175.075], ["M9", 815.500, 161.075], ["M9", 815.500, 168.075], ["M9", 815.500, 175.075], ["M9", 65.500, 211.075], ["M9", 65.500, 218.075], ["M9", 65.500, 225.075], ["M9", 165.500, 211.075], ["M9", 165.500, 218.075], ["M9", 165.500, 225.075], ["M9", 265.500, 211.075], ["M9", 265.500, 218.075], ["M9", 265.500, 225.075], ["M9", 365.500, 211.075], ["M9", 365.500, 218.075], ["M9", 365.500, 225.075], ["M9", 465.500, 211.075], ["M9", 465.500, 218.075], ["M9", 465.500, 225.075], ["M9", 565.500, 211.075], ["M9", 565.500, 218.075], ["M9", 565.500, 225.075], ["M9", 665.500, 211.075], ["M9", 665.500, 218.075], ["M9", 665.500, 225.075], ["M9", 765.500, 211.075], ["M9", 765.500, 218.075], ["M9", 765.500, 225.075], ["M9", 865.500, 211.075], ["M9", 865.500, 218.075], ["M9", 865.500, 225.075], ["M9", 15.500, 261.075], ["M9", 15.500, 268.075], ["M9", 15.500, 275.075], ["M9", 115.500, 261.075], ["M9", 115.500, 268.075], ["M9", 115.500, 275.075], ["M9", 215.500, 261.075], ["M9", 215.500, 268.075], ["M9", 215.500, 275.075], ["M9", 315.500, 261.075], ["M9", 315.500, 268.075], ["M9", 315.500, 275.075], ["M9", 415.500, 261.075], ["M9", 415.500, 268.075], ["M9", 415.500, 275.075], ["M9", 515.500, 261.075], ["M9", 515.500, 268.075], ["M9", 515.500, 275.075], ["M9", 615.500, 261.075], ["M9", 615.500, 268.075], ["M9", 615.500, 275.075], ["M9", 715.500, 261.075], ["M9", 715.500, 268.075], ["M9", 715.500, 275.075], ["M9", 815.500, 261.075], ["M9", 815.500, 268.075], ["M9", 815.500, 275.075], ["M9", 65.500, 311.075], ["M9", 65.500, 318.075], ["M9", 65.500, 325.075], ["M9", 165.500, 311.075], ["M9", 165.500, 318.075], ["M9", 165.500, 325.075], ["M9", 265.500, 311.075], ["M9", 265.500, 318.075], ["M9", 265.500, 325.075], ["M9", 365.500, 311.075], ["M9", 365.500, 318.075], ["M9", 365.500, 325.075], ["M9", 465.500, 311.075], ["M9", 465.500, 318.075], ["M9", 465.500, 325.075], ["M9", 565.500, 311.075], ["M9", 565.500, 318.075], ["M9", 565.500, 325.075], ["M9", 665.500, 311.075], ["M9", 665.500, 318.075], ["M9", 665.500, 325.075], ["M9", 765.500, 311.075], ["M9", 765.500, 318.075], ["M9", 765.500, 325.075], ["M9", 865.500, 311.075], ["M9", 865.500, 318.075], ["M9", 865.500, 325.075]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_ring_stop.cross_req", "u_ctrl.u_cfg_master.core_ack", "u_ctrl.u_cfg_master.core_up", "u_ctrl.u_tap.mbist_request", "u_ctrl.u_bist_seq.result_valid"]
+reason = "request, acknowledge and status flags between the core, ring and TCK domains, each into a two-stage synchroniser of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.g_stage[*].u_flop"]
+modes = ["func", "bist"]
+reason = "the core reset enters its two-stage synchroniser; the reset mux passes the port only in scan mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ctrl.u_ring_rst_sync.g_stage[*].u_flop"]
+modes = ["func", "bist"]
+reason = "the ring reset enters its two-stage synchroniser; the reset mux passes the port only in scan mode"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST clears the TAP controller, its output register and the BIST request directly, as IEEE 1149.1 asks, and is released while TMS holds the controller in Test-Logic-Reset (tap run)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_ring_stop.held_write", "u_ctrl.u_ring_stop.held_addr", "u_ctrl.u_ring_stop.held_wdata"]
+reason = "a ring request's data, held by the ring stop from the request until its acknowledge, and taken by the core once the request flag has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_cfg_master.core_status", "u_ctrl.u_cfg_master.core_rdata"]
+reason = "the core's answer, held until the ring stop acknowledges it, and taken by the ring stop once the answer flag has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl.u_bist_seq.done_bits", "u_ctrl.u_bist_seq.macro_bits"]
+to = ["u_ctrl.u_tap.dr"]
+reason = "BIST results stand still from the end of a run until the next MBIST_START, and the TAP reads them after the result-valid flag has crossed its synchroniser (tap and mbist runs)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.disp_desc[49]", "u_slice_*.disp_desc[50]", "u_slice_*.disp_desc[51]", "u_slice_*.disp_desc[52]", "u_slice_*.disp_desc[53]", "u_slice_*.disp_desc[54]", "u_slice_*.disp_desc[55]", "u_slice_*.fetch_addr[0]", "u_slice_*.fetch_addr[1]", "u_slice_*.fetch_addr[2]", "u_slice_*.fetch_addr[3]", "u_slice_*.fetch_addr[4]", "u_slice_*.fetch_addr[5]", "u_slice_*.done_status[3]", "u_slice_*.done_status[4]", "u_slice_*.done_status[5]", "u_slice_*.done_status[6]", "u_slice_*.done_status[7]"]
+reason = "slice outputs tied to zero inside the slice (descriptor header bits 55:49, 64-byte aligned fetch addresses, status bits 7:3), which its timing view therefore leaves without an arc"
