@@ -66,7 +66,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints
-unset_input_delay [get_ports {core_rst_n ring_rst_n tap_trst_n}]
+unset_input_delay -clock core_clk [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 detailed_placement
 check_placement -verbose
 

@@ -115,9 +115,23 @@ read_sdc $::env(SDC_FILE)
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 1
+
+# The reset synchronisers' first stages take a delay cell where they keep
+# under 5 ps: timed flat with the slices, where the port budgets count from
+# the mean of all registers, core_rst_n missed by 3 ps at FF.
+foreach pin [get_pins {*_reset_sync.g_stage*.u_flop/D *_rst_sync.g_stage*.u_flop/D}] {
+    if {![string match {*stage\[0\]*} [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 5.0} {
+        set iterm [find_iterm $block [get_full_name $pin]]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $iterm] -buffer_name eco_reset_hold \
+            -net_name eco_reset_hold_net
+        puts "ECO delay cell on [get_full_name $pin], hold slack [format %.1f $slack] ps"
+    }
+}
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints
-unset_input_delay [get_ports {core_rst_n ring_rst_n tap_trst_n}]
+unset_input_delay -clock core_clk [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 read_spef -corner slow $results/9_eco_before.spef
 read_spef -corner fast $results/9_eco_before.spef
 
