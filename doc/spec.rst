@@ -354,3 +354,18 @@ Size parameter
 within 16 to 64 from the first synthesis of both levels, to come nearest
 226,000 placed cells in all. The choice and the counts are recorded in
 the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bb5d575, with ``NUM_BATCHES`` 16. The last
+changes before it came from the first whole sign-off runs of the top: the
+configuration read lane gained a register in each column (setup on the
+lane from slice 3 into the west cap), and both scan-mode reset bypasses
+became kit cells (synthesis had written the core's as a gate with a
+consensus term that carried the raw reset past its synchroniser). A later
+change to ``rtl/`` needs a reason from a sign-off or run report, a review
+finding or a failing test, named in its commit.
+
+The outlines are frozen with it: the slice is 196.128 x 98.010 um and the
+top 873.072 x 336.150 um.
