@@ -431,6 +431,7 @@ module swq_tb;
     u_tap.idle(1);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    $asserton(0, dut);
     wait_ready(40);
     ring_settle();
     reg_check(16'h0000, TOP_ID, "ID");
@@ -1528,7 +1529,10 @@ module swq_tb;
   // RUN
   string test_name;
 
+  // The design's assertions wait for the first core reset, since gate-level
+  // runs start every register at random.
   initial begin
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     model = new();
     start_up();
