@@ -76,7 +76,8 @@
       "+test=ring_reset",
       "+test=tap",
       "+test=mbist",
-      "+test=errors"
+      "+test=errors",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,7 +97,8 @@
       "+test=ring_reset",
       "+test=tap",
       "+test=mbist",
-      "+test=errors"
+      "+test=errors",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -261,6 +261,12 @@ package swq_ref_pkg;
     transfer_t pending_transfers[$];
     longint dispatch_cycle_last;
 
+    // scan capture: the SRAMs drive an image of their inputs
+    bit scan_images;
+    logic [511:0] stored[SLICES][$];   // last accepted writes of each slice
+    bit image_match;                   // the last match was an image
+    longint images_matched;
+
     function new();
       reset_state();
       for (int q = 0; q < QUEUES; q++) wq_cfg_unsure[q] = 0;
@@ -542,6 +548,8 @@ package swq_ref_pkg;
       index = w.pasid[5:0];
       accepted_entries[q]++;
       slice_accepted[s]++;
+      stored[s].push_back(w.desc);
+      if (stored[s].size() > 64) void'(stored[s].pop_front());
 
       choices.push_back(pid[s][index]);
       if (pid_unsure[s][index] != 0) choices.push_back(pid_old[s][index]);
@@ -666,6 +674,7 @@ package swq_ref_pkg;
       int q;
       q = t.wq;
       line_index = -1;
+      image_match = 0;
       foreach (order[q][i])
         if (order[q][i].is_batch)
           foreach (order[q][i].batch.lines[k])
@@ -679,7 +688,60 @@ package swq_ref_pkg;
         if (e.is_batch || e.discarded) continue;
         foreach (e.variant[k])
           if (e.variant[k] == t.desc) return i;
-        if (!e.optional) return -1;
+        if (!e.optional) break;
+      end
+      if (scan_images) return find_image(t, line_index);
+      return -1;
+    endfunction
+
+    // SCAN IMAGES
+    // In scan capture a wrapper drives its write data XORed with one byte of
+    // address, enable and write-enable bits onto every byte of its read data,
+    // the same byte in both halves of a slot. Header bytes 2 to 6 are left
+    // out, because the slice rewrites them.
+    function bit is_image(logic [511:0] data, logic [511:0] base);
+      logic [7:0] pattern;
+      pattern = data[7:0] ^ base[7:0];
+      if ((data[15:8] ^ base[15:8]) != pattern) return 0;
+      for (int b = 7; b < 64; b++)
+        if ((data[8*b +: 8] ^ base[8*b +: 8]) != pattern) return 0;
+      return 1;
+    endfunction
+
+    // A line drained from the staging buffer is an image of the last beat
+    // written there, so of some line of its batch, with the batch's own header
+    // fields. A descriptor read from the store is an image of the last store
+    // write of its slice, which takes the queue's next descriptor.
+    function int find_image(transfer_t t, output int line_index);
+      int q;
+      int s;
+      q = t.wq;
+      s = t.wq[5:3];
+      line_index = -1;
+      foreach (order[q][i])
+        if (order[q][i].is_batch) begin
+          batch_c b;
+          int first;
+          b = order[q][i].batch;
+          first = -1;
+          foreach (b.line_taken[k])
+            if (first < 0 && !b.line_taken[k]) first = k;
+          if (first < 0 || t.desc[55:16] != b.lines[first][55:16]) continue;
+          foreach (b.lines[k])
+            if (is_image(t.desc, b.lines[k])) begin
+              line_index = first;
+              image_match = 1;
+              return i;
+            end
+        end
+      foreach (order[q][i]) begin
+        if (order[q][i].is_batch || order[q][i].discarded) continue;
+        foreach (stored[s][k])
+          if (is_image(t.desc, stored[s][k])) begin
+            image_match = 1;
+            return i;
+          end
+        return -1;
       end
       return -1;
     endfunction
@@ -704,6 +766,7 @@ package swq_ref_pkg;
         if (report) report_mismatch(t);
         return 0;
       end
+      if (image_match) images_matched++;
       e = order[q][index];
       if (e.is_batch) begin
         for (int i = 0; i < index; i++)

@@ -300,6 +300,7 @@ module swq_tb;
   localparam logic [19:0] PASID_C = 20'hfed0b;     // entry 11
   localparam logic [19:0] PASID_UNKNOWN = 20'h5550d;   // entry 13, never loaded
   localparam logic [19:0] PASID_ALIAS = 20'h77785;   // entry 5 with another tag
+  localparam logic [19:0] PASID_D = 20'h3c9c0;       // entry 0
 
   task automatic load_processes(int first_slice = 0, int last_slice = 7);
     for (int s = first_slice; s <= last_slice; s++) begin
@@ -379,6 +380,21 @@ module swq_tb;
     end else begin
       u_eng1.credits = count;
       u_eng1.mode = READY_COUNT;
+    end
+  endtask
+
+  // Exactly the given number of descriptors leave, each through whichever
+  // stalled port offers one.
+  task automatic release_descriptors(int count);
+    longint moved;
+    longint start;
+    repeat (count) begin
+      moved = u_eng0.transfers + u_eng1.transfers;
+      start = cycle;
+      while (!eng0_valid && !eng1_valid && cycle - start < 200) @(posedge core_clk);
+      port_credits(eng0_valid ? 0 : 1, 1);
+      while (u_eng0.transfers + u_eng1.transfers == moved && cycle - start < 400) @(posedge core_clk);
+      if (u_eng0.transfers + u_eng1.transfers == moved) fail("no engine port offered a descriptor to release");
     end
   endtask
 
@@ -674,6 +690,44 @@ module swq_tb;
     logic [31:0] data;
     watchdog_cycles = 40000;
     load_processes();
+
+    // Bank 0 left with its last two free slots side by side, with bank 1
+    // full. Writes go to the lowest free slot of bank 0 while no store read
+    // is made, then to bank 1, so the slots follow from the write order once
+    // the dispatch path is full and the store keeps what comes next.
+    enable_queues(8 * 3 + 0, 8 * 3 + 0, 128);
+    set_engines(READY_NEVER, READY_NEVER);
+    data = 0;
+    for (int k = 0; k < 40 && data == 0; k++) begin
+      void'(send_plain(8 * 3 + 0, PASID_A, EXP_ACCEPT));
+      wait_taken_all();
+      cycles(30);
+      reg_read(slice_reg(3, 'h40), data);
+    end
+    if (data != 1) fail($sformatf("STORE_USED of slice 3 reads %0d once the dispatch path is full, expected 1", data));
+    repeat (127) void'(send_plain(8 * 3 + 0, PASID_A, EXP_ACCEPT));
+    void'(send_plain(8 * 3 + 0, PASID_A, EXP_RETRY));
+    wait_taken_all();
+    cycles(5);
+    reg_check(slice_reg(3, 'h40), 32'd128, "STORE_USED of slice 3 when full");
+
+    // the oldest 18 leave, slots 0 to 17 of bank 0, and 16 writes refill 0 to 15
+    release_descriptors(18);
+    cycles(60);
+    reg_check(slice_reg(3, 'h40), 32'd110, "STORE_USED of slice 3 after 18 dispatches");
+    repeat (16) void'(send_plain(8 * 3 + 0, PASID_A, EXP_ACCEPT));
+    wait_taken_all();
+    cycles(5);
+    reg_check(slice_reg(3, 'h40), 32'd126, "STORE_USED of slice 3 with slots 16 and 17 free");
+
+    // the first write takes slot 16, and the second must find slot 17
+    repeat (2) void'(send_plain(8 * 3 + 0, PASID_A, EXP_ACCEPT));
+    void'(send_plain(8 * 3 + 0, PASID_A, EXP_RETRY));
+    wait_taken_all();
+    cycles(5);
+    reg_check(slice_reg(3, 'h40), 32'd128, "STORE_USED of slice 3 refilled");
+    drain();
+    reg_check(slice_reg(3, 'h40), 32'd0, "STORE_USED of slice 3 after drain");
 
     // back-to-back writes fill a queue exactly to its limit
     post_queue(8 * 1 + 0, 1'b1, 5);
@@ -1423,12 +1477,16 @@ module swq_tb;
     wait_taken_all();
     drain();
 
-    // one stuck bit in the process-ID table of slice 3
+    // one stuck bit in the process-ID tables of slices 0 and 3
+    foreach (expected[k]) expected[k] = -1;
     swq_fault_pkg::add_stuck_fault("u_slice_3.u_table.u_macro", 37, 11, 1'b1);
+    swq_fault_pkg::add_stuck_fault("u_slice_0.u_table.u_macro", 20, 4, 1'b1);
+    expected[7 * 3 + 6] = 37;
+    expected[7 * 0 + 6] = 20;
     bist_start();
     bist_wait(slverr_seen);
     bist_result(result);
-    bist_check(result, 7 * 3 + 6, 37);
+    bist_check_all(result, expected);
     swq_fault_pkg::clear_faults();
 
     // stuck bits in every macro of every slice
@@ -1439,17 +1497,27 @@ module swq_tb;
     bist_check_all(result, expected);
     swq_fault_pkg::clear_faults();
 
-    // MBIST_START while a completion record waits at the write port, and
-    // its write response comes late: the run waits for both
+    // MBIST_START while a completion record waits at the write port, its
+    // write response comes late, and slice 5 holds more than 32 descriptors
+    // behind stalled engines: the run waits for all of them
     load_processes(5, 5);
-    enable_queues(8 * 5 + 2, 8 * 5 + 2, 16);
+    enable_queues(8 * 5 + 2, 8 * 5 + 3, 64);
     u_wr.awready_percent = 0;
     u_wr.wready_percent = 0;
     u_wr.b_latency = 400;
+    set_engines(READY_NEVER, READY_NEVER);
     void'(send_batch(8 * 5 + 2, PASID_A, 3, EXP_ACCEPT));
     start = cycle;
     while (!wr_axi_awvalid && cycle - start < 2000) @(posedge core_clk);
     if (!wr_axi_awvalid) fail("held record case not reached: no completion record offered");
+    repeat (48) void'(send_plain(8 * 5 + 3, PASID_B, EXP_ACCEPT));
+    wait_taken_all();
+    cycles(20);
+    begin
+      logic [31:0] data;
+      reg_read(slice_reg(5, 'h40), data);
+      if (data < 32) fail($sformatf("held descriptor case not reached: slice 5 holds %0d", data));
+    end
     bist_start();
     start = cycle;
     while (ing_ready && cycle - start < 200) @(posedge core_clk);
@@ -1457,12 +1525,13 @@ module swq_tb;
     while (cycle - start < 2500) begin
       @(posedge core_clk);
       if (ing_ready) begin
-        fail($sformatf("cycle %0d: ing_ready rose after MBIST_START while a completion record was still unwritten", cycle));
+        fail($sformatf("cycle %0d: ing_ready rose after MBIST_START while a completion record was unwritten and descriptors were held", cycle));
         break;
       end
     end
     u_wr.awready_percent = 100;
     u_wr.wready_percent = 100;
+    set_engines(READY_ALWAYS, READY_ALWAYS);
     bist_wait(slverr_seen);
     u_wr.b_latency = 3;
     bist_result(result);
@@ -1526,6 +1595,72 @@ module swq_tb;
     reg_check(16'h000C, 32'h0, "AXI_ERR after clearing");
   endtask
 
+  // SCAN CAPTURE
+  // With scan_mode high and scan_en low the design runs as usual, except that
+  // every SRAM wrapper drives an image of its inputs onto its read data. Slice
+  // 0 runs a batch through its staging buffer and plain descriptors through
+  // both store banks, and the images are checked where they leave the engine
+  // ports. No ring access is made in this mode, since the stop then runs on
+  // core_clk.
+  task automatic test_scan();
+    int id;
+    longint start;
+    logic [47:0] addr;
+    watchdog_cycles = 20000;
+    enable_queues(0, 7, 128);
+
+    // The table's image carries the configuration bus data, which holds the
+    // last ring write. That write is entry 0, so a lookup of entry 0 made
+    // with the table port otherwise idle reads it back unchanged.
+    reg_write(slice_reg(0, 'h400), pid_value(1'b1, 1'b1, PASID_D, 12'h5a3));
+
+    set_engines(READY_NEVER, READY_NEVER);
+    cycles(10);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    model.scan_images = 1;
+    cycles(10);
+
+    // The batch is the first write of the slice. It takes slot 0 of bank 0,
+    // and the bank port is idle at address 0 when its image is read, so the
+    // batch unit gets it whole. Its lines fill the engine queues and then
+    // the staging buffer.
+    addr = place_array(64);
+    id = send_batch(8 * 0 + 7, PASID_D, 64, EXP_ACCEPT, addr);
+    start = cycle;
+    while (model.writes[id].batch == null || model.writes[id].batch.returned < 64) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail("capture case not reached: the batch's lines did not all return");
+        break;
+      end
+    end
+    cycles(50);
+
+    // Plain writes fill bank 0 and then part of bank 1. They are offered one
+    // at a time, so that each table lookup sees the port idle.
+    for (int k = 0; k < 80; k++) begin
+      void'(send_plain(8 * 0 + k % 7, PASID_D, EXP_ACCEPT));
+      wait_taken_all();
+    end
+    cycles(20);
+    drain();
+    $display("capture run: %0d of the descriptors dispatched from slice 0 were SRAM images", model.images_matched);
+
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    model.scan_images = 0;
+    cycles(10);
+
+    // functional again
+    reg_check(slice_reg(0, 'h40), 32'd0, "STORE_USED of slice 0 after the capture run");
+    set_engines(READY_RANDOM, READY_RANDOM, 60);
+    for (int k = 0; k < 40; k++) void'(send_plain(8 * 0 + k % 8, PASID_D, EXP_ACCEPT));
+    void'(send_batch(8 * 0 + 7, PASID_D, 12, EXP_ACCEPT));
+    wait_taken_all();
+    drain();
+  endtask
+
   // RUN
   string test_name;
 
@@ -1549,6 +1684,7 @@ module swq_tb;
       "tap": test_tap();
       "mbist": test_mbist();
       "errors": test_errors();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

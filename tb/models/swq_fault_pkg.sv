@@ -47,22 +47,49 @@ package swq_fault_pkg;
     return result;
   endfunction
 
-  // A path matches the model's own %m when it equals it or ends it after a
-  // separator, because simulators put different prefixes ahead of the top.
+  // A path matches the model's own %m when its names end that path, name
+  // by name, because simulators put different prefixes ahead of the top.
+  // A name in the model's path may also carry a prefix that ends in an
+  // underscore: the netlists flattened for gate-level simulation write each
+  // instance name with one (u_u_table for u_table).
+  function automatic bit name_matches(string own, string name);
+    int start;
+    if (own == name) begin
+      return 1;
+    end
+    start = own.len() - name.len();
+    return start > 0 && own[start - 1] == "_" && own.substr(start, own.len() - 1) == name;
+  endfunction
+
   function automatic bit path_matches(string own, string path);
     string full;
     string tail;
-    int start;
+    int full_end;
+    int tail_end;
     full = plain_path(own);
     tail = plain_path(path);
-    if (tail.len() == 0 || tail.len() > full.len()) begin
+    if (tail.len() == 0) begin
       return 0;
     end
-    start = full.len() - tail.len();
-    if (full.substr(start, full.len() - 1) != tail) begin
-      return 0;
+    full_end = full.len();
+    tail_end = tail.len();
+    while (tail_end > 0) begin
+      int full_start;
+      int tail_start;
+      if (full_end <= 0) begin
+        return 0;
+      end
+      full_start = full_end;
+      while (full_start > 0 && full[full_start - 1] != ".") full_start--;
+      tail_start = tail_end;
+      while (tail_start > 0 && tail[tail_start - 1] != ".") tail_start--;
+      if (!name_matches(full.substr(full_start, full_end - 1), tail.substr(tail_start, tail_end - 1))) begin
+        return 0;
+      end
+      full_end = full_start - 1;
+      tail_end = tail_start - 1;
     end
-    return start == 0 || full[start - 1] == ".";
+    return 1;
   endfunction
 
 endpackage
