@@ -47,10 +47,10 @@ lib = { slow = "build/swq_slice/views/swq_slice_SS.lib", typical = "build/swq_sl
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_slice_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement, which rewires the slices' scan inputs"
+reason = "scan chains and lockup latches are stitched after global placement, which rewires the slices' scan inputs; those carry no data in the functional modes"
 
 # STRUCTURE
 [[allow]]
