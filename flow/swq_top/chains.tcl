@@ -132,6 +132,85 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend segments [list [lsort -real -index 1 $column_share] $east_share $west_share]
 }
 
+# SYNCHRONISER STAGES
+proc is_first_stage {name} {
+    regexp {g_stage\\?\[0\\?\]\.u_flop$} $name
+}
+proc partner_name {name} {
+    regsub {g_stage(\\?)\[0(\\?)\]\.u_flop$} $name {g_stage\1[1\2].u_flop}
+}
+proc cell_index {segment name} {
+    set index 0
+    foreach cell $segment {
+        if {[[lindex $cell 0] getName] eq $name} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+# ORDER
+# The core register of the west share nearest the scan pins leads the
+# chain, so that the long way out to the column starts at a register, not
+# at the port. No synchroniser stage leads, since its partner follows it
+# and would then take the south slice's half-cycle exit across the spine.
+# In the west share the registers of the ring and TAP clocks come first,
+# each clock together, so that a chain changes clock as seldom as it can
+# and ends on core registers by its pin.
+set core_root [port_net core_clk]
+set chain_segments {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [lindex $segments $chain] column_share east_share west_share
+    set groups {}
+    foreach cell $west_share {
+        set root [clock_root [lindex $cell 0]]
+        dict lappend groups [expr {$root eq $core_root ? "~core" : [$root getName]}] $cell
+    }
+    set core_cells [dict get $groups ~core]
+    set leaders {}
+    foreach cell [lrange $core_cells 0 end-1] {
+        if {![regexp {g_stage\\?\[\d\\?\]\.u_flop$} [[lindex $cell 0] getName]]} {
+            lappend leaders $cell
+        }
+    }
+    set nearest [lindex [lsort -real -index 3 $leaders] 0]
+    dict set groups ~core [lsearch -all -inline -not -exact $core_cells $nearest]
+    set segment [list $nearest {*}$column_share {*}$east_share]
+    foreach key [lsort [dict keys $groups]] {
+        lappend segment {*}[dict get $groups $key]
+    }
+    lappend chain_segments $segment
+}
+
+# A synchroniser's first stage may feed its second stage alone, so the
+# second stage follows it in the chain, taken from whichever chain held it.
+set place_of_cell [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach cell [lindex $chain_segments $chain] {
+        dict set place_of_cell [[lindex $cell 0] getName] $chain
+    }
+}
+set paired 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach cell [lindex $chain_segments $chain] {
+        set name [[lindex $cell 0] getName]
+        if {![is_first_stage $name]} continue
+        set partner [partner_name $name]
+        if {![dict exists $place_of_cell $partner]} continue
+        set from [dict get $place_of_cell $partner]
+        set from_segment [lindex $chain_segments $from]
+        set index [cell_index $from_segment $partner]
+        set partner_cell [lindex $from_segment $index]
+        lset chain_segments $from [lreplace $from_segment $index $index]
+        set segment [lindex $chain_segments $chain]
+        lset chain_segments $chain [linsert $segment [expr {[cell_index $segment $name] + 1}] $partner_cell]
+        dict set place_of_cell $partner $chain
+        incr paired
+    }
+}
+puts "SCAN $paired synchronisers with their second stage after the first"
+
 # STITCH
 set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
 set out [open $reports/scan_chains.tsv w]
@@ -142,28 +221,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set slice_chain [expr {$chain % 4}]
     set north [lindex $north_row $column]
     set south [lindex $south_row $column]
+    set segment [lindex $chain_segments $chain]
 
-    # The core register of the west share nearest the scan pins leads the
-    # chain, so that the long way out to the column starts at a register, not
-    # at the port. In the west share the registers of the ring and TAP clocks
-    # come first, each clock together, so that a chain changes clock as seldom
-    # as it can and ends on core registers by its pin.
-    lassign [lindex $segments $chain] column_share east_share west_share
-    set core_root [port_net core_clk]
-    set groups {}
-    foreach cell $west_share {
-        set root [clock_root [lindex $cell 0]]
-        dict lappend groups [expr {$root eq $core_root ? "~core" : [$root getName]}] $cell
-    }
-    set core_cells [dict get $groups ~core]
-    set nearest [lindex [lsort -real -index 3 [lrange $core_cells 0 end-1]] 0]
-    dict set groups ~core [lsearch -all -inline -not -exact $core_cells $nearest]
-    set segment [list $nearest {*}$column_share {*}$east_share]
-    foreach key [lsort [dict keys $groups]] {
-        lappend segment {*}[dict get $groups $key]
-    }
     # A chain never ends on the first stage of a synchroniser.
-    if {[string match {*g_stage?0?.u_flop*} [[lindex $segment end 0] getName]]} {
+    if {[is_first_stage [[lindex $segment end 0] getName]]} {
         set segment [linsert [lrange $segment 0 end-1] end-1 [lindex $segment end]]
     }
     lassign [lindex $segment 0] head head_x head_y

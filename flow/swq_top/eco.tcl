@@ -42,6 +42,10 @@ proc pin_location {iterm} {
     list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]
 }
 
+# The limit is taken 6% tighter here: sign-off's own extraction read up to
+# 4 ps more than the flow's on the segments that this stage had left at the
+# limit (run 21).
+set_max_transition 300 [current_design]
 set misses [slew_misses]
 puts "ECO [llength $misses] pins over the slew limit after routing"
 
