@@ -98,8 +98,9 @@ First review
      - medium
      - The TAP is embedded and its TDO is captured on the network's
        falling edge; the budget counts against the falling edge.
-     - ``tap_tdo`` in the top's sign-off timing report (pending: no whole
-       run of the top yet)
+     - the top's sign-off slack check, whose endpoints include
+       ``tap_tdo``, passed in every mode at every corner (run 21,
+       record 06)
    * - R11
      - A spare spine register made the grant loop longer than a
        four-entry queue covers, and popping on the registered ready
@@ -113,8 +114,8 @@ First review
        output budget at 1.176 ns.
      - medium
      - Each top chain ends in top registers near its ``scan_out`` pin.
-     - functional-mode timing of ``scan_out`` in the top (pending: no whole
-       run of the top yet)
+     - the top's sign-off slack check in the functional modes, whose
+       endpoints include ``scan_out``, passed (run 21, record 06)
    * - L1
      - The slice has 1,620 macro inputs, not 1,584.
      - low
