@@ -71,8 +71,9 @@ First review
      - high
      - Macro power for IR is the requirement's figure alone, from a view
        with no internal power; shares 0.6% slice and 1.8% top.
-     - slice: sign-off ir and power (record 03, 23.7 mW, within 0.6%);
-       top: pending
+     - slice: sign-off ir and power (run 22, record 07: 23.7 mW, 0.46%
+       against 0.6%); top: not judged yet, since the runs that were to
+       reach its IR check were stopped by the machine's memory (record 06)
    * - R7
      - MBIST_START during traffic let BIST own the macros while writes
        were accepted, and left the lists pointing at zeroed slots.

@@ -14,6 +14,10 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 03    slice end to end, first sign-off         signoff     +24.8        0          +7.4       0           0         30,831
 04    top routed, run 12                       final       -19.3        -19.3      +4.8       5,073       0         68,984
 05    gate-level and four-state simulations    simulation  (none)       (none)     (none)     (none)      (none)    (none)
+06    top, run 16, whole run stopped in DRC    signoff     +29.0        0          +4.6       (not kept)  (none)    74,298
+06    top, run 21, with the ECO stage          signoff     +12.9        0          +7.7       5,020       0         75,423
+06    top, run 23, chains and ECO margin       final       +28.7        0          +9.9       4,263       (none)    75,669
+07    slice, runs 22 and 24                    signoff     +24.8        0          +7.4       (none)      0         30,831
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -26,3 +30,5 @@ Records:
 - ``03_slice_first_signoff.rst``: the slice end to end, and its first sign-off run
 - ``04_top_route.rst``: the top's routing
 - ``05_gate_level.rst``: scan shift, TAP and BIST at gate level, four-state reset
+- ``06_top_signoff.rst``: the top's whole sign-off runs, the ECO stage and flat timing
+- ``07_slice_signoff.rst``: the slice's whole sign-off runs
