@@ -27,6 +27,12 @@ package swq_ref_pkg;
   // write response, because the specification leaves the release cycle open.
   localparam int TAG_GRACE = 8;
 
+  // Bits of a dispatched descriptor that come from an SRAM's read data: a
+  // store read has header bits 55:49 cleared, and a staged line also takes
+  // bits 48:16 from its batch.
+  localparam logic [511:0] STORE_IMAGE_BITS = ~(512'h7f << 49);
+  localparam logic [511:0] STAGING_IMAGE_BITS = ~(512'hff_ffff_ffff << 16);
+
   typedef enum int {EXP_MODEL, EXP_ACCEPT, EXP_RETRY} expect_t;
 
   typedef enum int {READY_ALWAYS, READY_NEVER, READY_TOGGLE, READY_RANDOM, READY_COUNT} ready_mode_t;
@@ -263,9 +269,11 @@ package swq_ref_pkg;
 
     // scan capture: the SRAMs drive an image of their inputs
     bit scan_images;
-    logic [511:0] stored[SLICES][$];   // last accepted writes of each slice
-    bit image_match;                   // the last match was an image
-    longint images_matched;
+    logic [27:0] scan_table_wdata;     // process-ID table write data, the last ring write
+    logic [511:0] store_wdata[SLICES]; // last store write of each slice
+    int image_kind;                    // the last match: 0 exact, 1 store image, 2 staging image
+    longint images_store[SLICES];
+    longint images_staging[SLICES];
 
     function new();
       reset_state();
@@ -548,11 +556,16 @@ package swq_ref_pkg;
       index = w.pasid[5:0];
       accepted_entries[q]++;
       slice_accepted[s]++;
-      stored[s].push_back(w.desc);
-      if (stored[s].size() > 64) void'(stored[s].pop_front());
 
-      choices.push_back(pid[s][index]);
-      if (pid_unsure[s][index] != 0) choices.push_back(pid_old[s][index]);
+      if (scan_images) begin
+        entry = table_image(index);
+        entry.valid = pid[s][index].valid;
+        choices.push_back(entry);
+      end else begin
+        choices.push_back(pid[s][index]);
+        if (pid_unsure[s][index] != 0) choices.push_back(pid_old[s][index]);
+      end
+      store_wdata[s] = rewrite_header(w.desc, w.pasid, choices[0].priv, choices[0].ctx);
       any_hit = 0;
       any_miss = 0;
       foreach (choices[i]) begin
@@ -588,8 +601,8 @@ package swq_ref_pkg;
         b.slice = s;
         b.wq = q;
         b.pasid = w.pasid;
-        b.priv = pid[s][index].priv;
-        b.ctx = pid[s][index].ctx;
+        b.priv = choices[0].priv;
+        b.ctx = choices[0].ctx;
         b.base_line = longint'(w.desc[111:70]);
         b.count = w.desc[134:128];
         b.cmpl_addr = {w.desc[239:197], 5'b0};
@@ -674,7 +687,7 @@ package swq_ref_pkg;
       int q;
       q = t.wq;
       line_index = -1;
-      image_match = 0;
+      image_kind = 0;
       foreach (order[q][i])
         if (order[q][i].is_batch)
           foreach (order[q][i].batch.lines[k])
@@ -682,6 +695,7 @@ package swq_ref_pkg;
               line_index = k;
               return i;
             end
+      if (scan_images) return find_image(t, line_index);
       foreach (order[q][i]) begin
         elem_c e;
         e = order[q][i];
@@ -690,28 +704,36 @@ package swq_ref_pkg;
           if (e.variant[k] == t.desc) return i;
         if (!e.optional) break;
       end
-      if (scan_images) return find_image(t, line_index);
       return -1;
     endfunction
 
     // SCAN IMAGES
-    // In scan capture a wrapper drives its write data XORed with one byte of
-    // address, enable and write-enable bits onto every byte of its read data,
-    // the same byte in both halves of a slot. Header bytes 2 to 6 are left
-    // out, because the slice rewrites them.
-    function bit is_image(logic [511:0] data, logic [511:0] base);
-      logic [7:0] pattern;
-      pattern = data[7:0] ^ base[7:0];
-      if ((data[15:8] ^ base[15:8]) != pattern) return 0;
-      for (int b = 7; b < 64; b++)
-        if ((data[8*b +: 8] ^ base[8*b +: 8]) != pattern) return 0;
-      return 1;
+    // In scan mode every SRAM wrapper drives onto read data bit i its write
+    // data bit i XORed with bit i % 8 of the byte {we, ce, addr[5:0]}, so
+    // every byte of a read is the same byte off the write data. The table's
+    // port is idle when its read data is compared, so its byte is the
+    // looked-up address alone. A bank's byte depends on its next access,
+    // which the ports do not show, so it is taken from the opcode byte and
+    // every other byte must agree with it.
+    function pid_entry_t table_image(logic [5:0] entry);
+      logic [27:0] image;
+      for (int i = 0; i < 28; i++)
+        image[i] = scan_table_wdata[i] ^ ((i % 8 < 6) ? entry[i % 8] : 1'b0);
+      return image;
+    endfunction
+
+    function bit is_image(logic [511:0] data, logic [511:0] base, logic [511:0] bits);
+      logic [511:0] difference;
+      difference = data ^ base;
+      return ((difference ^ {64{difference[7:0]}}) & bits) == '0;
     endfunction
 
     // A line drained from the staging buffer is an image of the last beat
-    // written there, so of some line of its batch, with the batch's own header
-    // fields. A descriptor read from the store is an image of the last store
-    // write of its slice, which takes the queue's next descriptor.
+    // that the slice took, the batch's last line, with header bits 48:16 from
+    // the batch. Lines granted as they arrive take no SRAM and come first,
+    // so an image takes the last line not yet dispatched. A descriptor read
+    // from the store is an image of the slice's last store write, and takes
+    // the queue's next descriptor, whatever that held.
     function int find_image(transfer_t t, output int line_index);
       int q;
       int s;
@@ -721,27 +743,20 @@ package swq_ref_pkg;
       foreach (order[q][i])
         if (order[q][i].is_batch) begin
           batch_c b;
-          int first;
           b = order[q][i].batch;
-          first = -1;
-          foreach (b.line_taken[k])
-            if (first < 0 && !b.line_taken[k]) first = k;
-          if (first < 0 || t.desc[55:16] != b.lines[first][55:16]) continue;
-          foreach (b.lines[k])
-            if (is_image(t.desc, b.lines[k])) begin
-              line_index = first;
-              image_match = 1;
-              return i;
-            end
+          if (t.desc[48:16] != {b.ctx, b.priv, b.pasid}) continue;
+          if (!is_image(t.desc, line_at(b.base_line + b.count - 1), STAGING_IMAGE_BITS)) continue;
+          for (int k = b.lines.size() - 1; k >= 0 && line_index < 0; k--)
+            if (!b.line_taken[k]) line_index = k;
+          if (line_index < 0) continue;
+          image_kind = 2;
+          return i;
         end
       foreach (order[q][i]) begin
         if (order[q][i].is_batch || order[q][i].discarded) continue;
-        foreach (stored[s][k])
-          if (is_image(t.desc, stored[s][k])) begin
-            image_match = 1;
-            return i;
-          end
-        return -1;
+        if (!is_image(t.desc, store_wdata[s], STORE_IMAGE_BITS)) return -1;
+        image_kind = 1;
+        return i;
       end
       return -1;
     endfunction
@@ -766,7 +781,8 @@ package swq_ref_pkg;
         if (report) report_mismatch(t);
         return 0;
       end
-      if (image_match) images_matched++;
+      if (image_kind == 1) images_store[q / 8]++;
+      if (image_kind == 2) images_staging[q / 8]++;
       e = order[q][index];
       if (e.is_batch) begin
         for (int i = 0; i < index; i++)
@@ -801,6 +817,11 @@ package swq_ref_pkg;
       int q;
       int pending;
       q = t.wq;
+      if (scan_images) begin
+        fail($sformatf("port %0d cycle %0d: descriptor of queue %0d is no image of the slice's last store write or staged beat, header %h, differs from the store write by %h",
+                       t.port, t.cycle, q, t.desc[63:0], t.desc ^ store_wdata[q / 8]));
+        return;
+      end
       pending = -1;
       foreach (order[q][i])
         if (pending < 0 && !order[q][i].is_batch && !order[q][i].discarded && !order[q][i].optional) pending = i;

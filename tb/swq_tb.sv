@@ -12,9 +12,14 @@ module swq_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  bit ring_clock_on = 1;
+
   initial begin
     #0.7;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever begin
+      #2.5;
+      if (ring_clock_on) ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
@@ -300,7 +305,6 @@ module swq_tb;
   localparam logic [19:0] PASID_C = 20'hfed0b;     // entry 11
   localparam logic [19:0] PASID_UNKNOWN = 20'h5550d;   // entry 13, never loaded
   localparam logic [19:0] PASID_ALIAS = 20'h77785;   // entry 5 with another tag
-  localparam logic [19:0] PASID_D = 20'h3c9c0;       // entry 0
 
   task automatic load_processes(int first_slice = 0, int last_slice = 7);
     for (int s = first_slice; s <= last_slice; s++) begin
@@ -1425,6 +1429,46 @@ module swq_tb;
     bist_result(result);
     bist_check(result);
     reg_check(16'h0004, 32'h5, "STATUS after BIST");
+
+    // A BIST run through the TAP alone, with the ring clock stopped while a
+    // request is in its crossing and a core reset after that. Four ring
+    // cycles after it is sent, the stop has handed the request to the core
+    // and not yet seen the answer, so the request flag stays high through the
+    // reset and the run. The run's result reads share the configuration bus
+    // with ring accesses and must not wait for that flag. Once the clock runs
+    // again, a ring reset frees the stop, and the request is answered or lost.
+    begin
+      ring_request_c frozen;
+      longint start;
+      frozen = u_ring.post(1'b0, slice_reg(1, 'h40), 32'd0);
+      while (!frozen.sent) @(posedge ring_clk);
+      ring_cycles(4);
+      @(negedge ring_clk);
+      ring_clock_on = 0;
+      cycles(20);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cycles(12);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_ready(40);
+      bist_start();
+      start = cycle;
+      while (ing_ready && cycle - start < 2000) @(posedge core_clk);
+      while (!ing_ready && cycle - start < 8000) @(posedge core_clk);
+      if (!ing_ready) fail("the BIST run did not end while the ring clock was stopped");
+      bist_result(result);
+      ring_clock_on = 1;
+      ring_cycles(10);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_cycles(12);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_settle();
+      if (!frozen.done) fail("the ring request caught in a stopped crossing was neither answered nor lost");
+      bist_check(result);
+    end
   endtask
 
   // MEMORY BIST
@@ -1597,68 +1641,135 @@ module swq_tb;
 
   // SCAN CAPTURE
   // With scan_mode high and scan_en low the design runs as usual, except that
-  // every SRAM wrapper drives an image of its inputs onto its read data. Slice
-  // 0 runs a batch through its staging buffer and plain descriptors through
-  // both store banks, and the images are checked where they leave the engine
-  // ports. No ring access is made in this mode, since the stop then runs on
-  // core_clk.
+  // every SRAM wrapper drives an image of its inputs onto its read data and
+  // the core reset bypasses its synchroniser. No ring access is made in this
+  // mode, since the stop then runs on core_clk.
+  //
+  // The process-ID table takes the configuration bus data as its write data,
+  // and that bus holds the last ring access. Each round therefore ends its
+  // set-up with a ring write of a chosen word (to ID, which ignores it), and
+  // every slice looks up one valid entry with a process ID that the entry's
+  // image of that word hits. The second round takes the complement of the
+  // word and of the entry numbers, so that each bit of the image is seen at
+  // both values.
   task automatic test_scan();
-    int id;
-    longint start;
-    logic [47:0] addr;
-    watchdog_cycles = 20000;
-    enable_queues(0, 7, 128);
+    logic [27:0] table_word;
+    logic [5:0] entry[8];
+    logic [19:0] pasid[8];
+    pid_entry_t image;
+    watchdog_cycles = 30000;
+    enable_queues(0, 63, 128);
+    table_word = 28'($urandom());
+    for (int s = 0; s < 8; s++) entry[s] = 6'(7 * s + 3);
 
-    // The table's image carries the configuration bus data, which holds the
-    // last ring write. That write is entry 0, so a lookup of entry 0 made
-    // with the table port otherwise idle reads it back unchanged.
-    reg_write(slice_reg(0, 'h400), pid_value(1'b1, 1'b1, PASID_D, 12'h5a3));
-
-    set_engines(READY_NEVER, READY_NEVER);
-    cycles(10);
-    @(negedge core_clk);
-    scan_mode = 1'b1;
-    model.scan_images = 1;
-    cycles(10);
-
-    // The batch is the first write of the slice. It takes slot 0 of bank 0,
-    // and the bank port is idle at address 0 when its image is read, so the
-    // batch unit gets it whole. Its lines fill the engine queues and then
-    // the staging buffer.
-    addr = place_array(64);
-    id = send_batch(8 * 0 + 7, PASID_D, 64, EXP_ACCEPT, addr);
-    start = cycle;
-    while (model.writes[id].batch == null || model.writes[id].batch.returned < 64) begin
-      @(posedge core_clk);
-      if (cycle - start > 3000) begin
-        fail("capture case not reached: the batch's lines did not all return");
-        break;
+    for (int round = 0; round < 2; round++) begin
+      model.scan_table_wdata = table_word;
+      for (int s = 0; s < 8; s++) begin
+        image = model.table_image(entry[s]);
+        pasid[s] = {image.tag, entry[s]};
+        post_pid(s, pasid[s], 1'b0, 12'h000);
       end
+      ring_sync();
+      reg_write(16'h0000, {4'd0, table_word});
+
+      set_engines(READY_NEVER, READY_NEVER);
+      cycles(10);
+      @(negedge core_clk);
+      scan_mode = 1'b1;
+      model.scan_images = 1;
+      cycles(10);
+      scan_capture_round(pasid);
+      if (round == 1) scan_reset_bypass();
+      @(negedge core_clk);
+      scan_mode = 1'b0;
+      model.scan_images = 0;
+      cycles(10);
+
+      table_word = ~table_word;
+      foreach (entry[s]) entry[s] = ~entry[s];
     end
-    cycles(50);
 
-    // Plain writes fill bank 0 and then part of bank 1. They are offered one
-    // at a time, so that each table lookup sees the port idle.
-    for (int k = 0; k < 80; k++) begin
-      void'(send_plain(8 * 0 + k % 7, PASID_D, EXP_ACCEPT));
-      wait_taken_all();
-    end
-    cycles(20);
-    drain();
-    $display("capture run: %0d of the descriptors dispatched from slice 0 were SRAM images", model.images_matched);
-
-    @(negedge core_clk);
-    scan_mode = 1'b0;
-    model.scan_images = 0;
-    cycles(10);
-
-    // functional again
-    reg_check(slice_reg(0, 'h40), 32'd0, "STORE_USED of slice 0 after the capture run");
+    // functional again, after the core reset made in scan mode
+    ring_settle();
+    reg_check(slice_reg(2, 0), 32'd0, "WQ_CFG[0] of slice 2 after a core reset in scan mode");
+    load_processes();
+    enable_queues(0, 63, 32);
     set_engines(READY_RANDOM, READY_RANDOM, 60);
-    for (int k = 0; k < 40; k++) void'(send_plain(8 * 0 + k % 8, PASID_D, EXP_ACCEPT));
-    void'(send_batch(8 * 0 + 7, PASID_D, 12, EXP_ACCEPT));
+    for (int k = 0; k < 200; k++) begin
+      if (k % 25 == 24) void'(send_batch(8 * (k % 8) + 7, PASID_C, 12, EXP_ACCEPT));
+      else void'(send_plain(8 * (k % 8) + (k / 8) % 7, (k % 2) ? PASID_A : PASID_B, EXP_ACCEPT));
+    end
     wait_taken_all();
     drain();
+  endtask
+
+  // One batch and 80 plain writes in every slice, all read back as images.
+  // The batch is the first write of its slice since the store emptied, so it
+  // takes slot 0 of bank 0, and that port is idle at address 0 when its
+  // image is read: the batch unit gets the descriptor whole. With the engines
+  // stalled, a few of its lines go out as they arrive and the rest wait in
+  // the staging buffer, which keeps the slice from reading its store. The
+  // plain writes then go to the slices in turn, so that each table lookup
+  // finds its port idle, and each store holds all 80 (bank 0 and part of
+  // bank 1) before it reads one. Every read is thus an image of the slice's
+  // last write, or of its batch's last line.
+  task automatic scan_capture_round(logic [19:0] pasid[8]);
+    int ids[8];
+    longint store_before[8];
+    longint staging_before[8];
+    longint start;
+    bit all_back;
+    for (int s = 0; s < 8; s++) begin
+      store_before[s] = model.images_store[s];
+      staging_before[s] = model.images_staging[s];
+      ids[s] = send_batch(8 * s + 7, pasid[s], 64, EXP_ACCEPT);
+    end
+    wait_taken_all();
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      all_back = 1;
+      foreach (ids[s])
+        if (model.writes[ids[s]].batch == null || model.writes[ids[s]].batch.returned < 64) all_back = 0;
+    end while (!all_back && cycle - start < 3000);
+    if (!all_back) fail("capture case not reached: the lines of the eight batches did not all return");
+    cycles(50);
+
+    for (int k = 0; k < 80; k++)
+      for (int s = 0; s < 8; s++) void'(send_plain(8 * s + k % 7, pasid[s], EXP_ACCEPT));
+    wait_taken_all();
+    cycles(20);
+    drain();
+
+    for (int s = 0; s < 8; s++) begin
+      $display("capture run: slice %0d dispatched %0d store images and %0d staging images", s,
+               model.images_store[s] - store_before[s], model.images_staging[s] - staging_before[s]);
+      if (model.images_store[s] - store_before[s] != 80)
+        fail($sformatf("slice %0d dispatched %0d store images for 80 plain writes", s, model.images_store[s] - store_before[s]));
+      if (model.images_staging[s] == staging_before[s])
+        fail($sformatf("capture case not reached: slice %0d dispatched no line from its staging buffer", s));
+    end
+  endtask
+
+  // RESET BYPASS
+  // In scan mode core_rst_n reaches the core without its synchroniser, so
+  // ing_ready falls at the first edge that sees the port low, and rises at
+  // the third edge that sees it high again, two edges sooner than in
+  // functional mode.
+  task automatic scan_reset_bypass();
+    if (ing_ready !== 1'b1) fail("scan reset case not reached: ing_ready low before the reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (ing_ready !== 1'b0) fail($sformatf("cycle %0d: in scan mode ing_ready is still high after an edge with core_rst_n low", cycle));
+    cycles(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
+    if (ing_ready !== 1'b0) fail($sformatf("cycle %0d: in scan mode ing_ready rose two edges after core_rst_n", cycle));
+    @(negedge core_clk);
+    if (ing_ready !== 1'b1) fail($sformatf("cycle %0d: in scan mode ing_ready is still low three edges after core_rst_n rose", cycle));
+    cycles(10);
   endtask
 
   // RUN
