@@ -203,6 +203,9 @@ module swq_tb;
   // learns this when ing_ready rises again, before any later write is answered.
   // March C- alone takes ten operations on each of 64 addresses, and a run
   // starts only after the last read beat, write response and engine transfer.
+  // The ingress stays closed from MBIST_START to the end of the run, so
+  // nothing can be in flight on the AXI ports or the engine ports when
+  // ing_ready rises.
   localparam int MARCH_CYCLES = 10 * 64;
   bit bist_watch = 0;
   int ready_low_cycles = 0;
@@ -215,6 +218,11 @@ module swq_tb;
         if (cycle - last_activity < MARCH_CYCLES)
           fail($sformatf("cycle %0d: the BIST run ended %0d cycles after the last AXI or engine transfer, in less than a March C- run",
                          cycle, cycle - last_activity));
+        if (u_rd.bursts.size() != 0 || u_wr.b_due.size() != 0 || u_wr.addresses.size() != 0 || u_wr.data.size() != 0
+            || rd_axi_arvalid || wr_axi_awvalid || wr_axi_wvalid || eng0_valid || eng1_valid)
+          fail($sformatf("cycle %0d: ing_ready rose after a BIST run with %0d read bursts and %0d write responses outstanding, AR %b, AW %b, W %b, engine ports %b%b",
+                         cycle, u_rd.bursts.size(), u_wr.b_due.size(), rd_axi_arvalid, wr_axi_awvalid, wr_axi_wvalid,
+                         eng1_valid, eng0_valid));
         model.bist_started(cycle);
         model.bist_ended();
         bist_watch = 0;
@@ -522,6 +530,25 @@ module swq_tb;
     if (cycle - start >= limit) fail($sformatf("BIST run did not end within %0d cycles", limit));
     if (running == 0) note("STATUS never showed the BIST run in progress");
     $display("BIST run ended %0d cycles after its start was polled; %0d slice reads answered SLVERR", cycle - start, slverr_answers);
+  endtask
+
+  // After MBIST_START the ingress closes within 200 cycles, and it must stay
+  // closed for the given number of cycles while the test holds back a transfer
+  // that the run has to wait for. The hold is longer than a whole run.
+  task automatic bist_hold(int hold, string what);
+    longint start;
+    start = cycle;
+    while (ing_ready && cycle - start < 200) @(posedge core_clk);
+    if (ing_ready) fail($sformatf("cycle %0d: ingress still open 200 cycles after MBIST_START", cycle));
+    start = cycle;
+    while (cycle - start < hold) begin
+      @(posedge core_clk);
+      if (ing_ready) begin
+        fail($sformatf("cycle %0d: ing_ready rose %0d cycles into a BIST run while %s", cycle, cycle - start, what));
+        break;
+      end
+    end
+    reg_check(16'h0004, 32'h2, $sformatf("STATUS while %s", what));
   endtask
 
   task automatic bist_result(output logic [399:0] result);
@@ -1580,6 +1607,55 @@ module swq_tb;
     u_wr.b_latency = 3;
     bist_result(result);
     bist_check(result);
+
+    // Each case below holds back one kind of transfer, with every slice
+    // empty and both engines ready, so that the run has nothing else to wait
+    // for. A run takes under 2,000 cycles once started.
+
+    // a completion record held at the write port by AWREADY and WREADY
+    load_processes(2, 2);
+    enable_queues(8 * 2, 8 * 2 + 7, 64);
+    u_wr.awready_percent = 0;
+    u_wr.wready_percent = 0;
+    void'(send_batch(8 * 2 + 4, PASID_C, 6, EXP_ACCEPT));
+    start = cycle;
+    while (!wr_axi_awvalid && cycle - start < 2000) @(posedge core_clk);
+    if (!wr_axi_awvalid) fail("held record case not reached: no completion record offered");
+    cycles(20);
+    reg_check(slice_reg(2, 'h40), 32'd0, "STORE_USED of slice 2 with its batch's record at the write port");
+    bist_start();
+    bist_hold(2500, "a completion record waited at the write port");
+    u_wr.awready_percent = 100;
+    u_wr.wready_percent = 100;
+    bist_wait(slverr_seen);
+
+    // a record written, and its write response held back
+    load_processes(6, 6);
+    enable_queues(8 * 6, 8 * 6 + 7, 64);
+    u_wr.b_latency = 3200;
+    void'(send_batch(8 * 6 + 1, PASID_A, 4, EXP_ACCEPT));
+    start = cycle;
+    while (u_wr.b_due.size() == 0 && cycle - start < 2000) @(posedge core_clk);
+    if (u_wr.b_due.size() == 0) fail("late response case not reached: no completion record written");
+    bist_start();
+    bist_hold(2500, "a completion record was unanswered");
+    bist_wait(slverr_seen);
+    u_wr.b_latency = 3;
+
+    // a batch whose read burst is outstanding
+    load_processes(1, 1);
+    enable_queues(8 * 1, 8 * 1 + 7, 64);
+    u_rd.latency = 3000;
+    void'(send_batch(8 * 1 + 6, PASID_B, 24, EXP_ACCEPT));
+    start = cycle;
+    while (u_rd.bursts.size() == 0 && cycle - start < 2000) @(posedge core_clk);
+    if (u_rd.bursts.size() == 0) fail("slow read case not reached: no read burst taken");
+    bist_start();
+    bist_hold(2500, "a read burst was outstanding");
+    bist_wait(slverr_seen);
+    u_rd.latency = 12;
+    bist_result(result);
+    if (result !== {392'd0, 8'hff}) fail($sformatf("MBIST_RESULT after the run that waited for a read burst: %h", result));
   endtask
 
   // ERRORS
