@@ -72,15 +72,17 @@ First review
      - Macro power for IR is the requirement's figure alone, from a view
        with no internal power; shares 0.6% slice and 1.8% top.
      - slice: sign-off ir and power (run 22, record 07: 23.7 mW, 0.46%
-       against 0.6%); top: not judged yet, since the runs that were to
-       reach its IR check were stopped by the machine's memory (record 06)
+       against 0.6%); top: sign-off ir with the bumps as sources (run 25,
+       record 08: 1.67% on VSS and 1.22% on VDD against 1.8%)
    * - R7
      - MBIST_START during traffic let BIST own the macros while writes
        were accepted, and left the lists pointing at zeroed slots.
      - medium
      - MBIST_START holds ingress, waits for the slices and AXI to drain,
        and the slices return to their reset state at the end.
-     - ``mbist`` (start under traffic)
+     - ``mbist`` (start under traffic; start with a completion record
+       held at the write port, a late write response and a slow read
+       burst, each of which must hold the run back)
    * - R8
      - A second request during the crossing handshake overwrote the held
        data or was dropped.
