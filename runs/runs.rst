@@ -18,6 +18,7 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 06    top, run 21, with the ECO stage          signoff     +12.9        0          +7.7       5,020       0         75,423
 06    top, run 23, chains and ECO margin       final       +28.7        0          +9.9       4,263       (none)    75,669
 07    slice, runs 22 and 24                    signoff     +24.8        0          +7.4       (none)      0         30,831
+08    top, run 25, first whole run             signoff     +22.1        0          +7.5       (none)      0         75,669
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -32,3 +33,4 @@ Records:
 - ``05_gate_level.rst``: scan shift, TAP and BIST at gate level, four-state reset
 - ``06_top_signoff.rst``: the top's whole sign-off runs, the ECO stage and flat timing
 - ``07_slice_signoff.rst``: the slice's whole sign-off runs
+- ``08_top_signoff.rst``: the top's first whole sign-off run, and the bench after it
