@@ -79,13 +79,20 @@ check                            commit     result
 ================================ ========== ==================================
 bench, gatesim                   118731e    17 of 17, 24 of 24
 coverage, mutants                118731e    all 29 of 30, control 18 of 20
-whole run of the slice (run 27)  316fc5e    see below
+whole run of the slice (run 27)  316fc5e    SIGNOFF PASS, 27 passed
+bench, gatesim (run 28)          a8215e1    17 of 17, 24 of 24
+coverage, mutants (run 28)       a8215e1    all 30 of 30, control 18 of 20
 ================================ ========== ==================================
 
-The MBIST cases of commit 93b9479 were seen to fail on a copy of the RTL
-with the drain status mutated by hand (the survivor ``swq_ingress.sv:104``
-of the mutant run at 118731e); the mutant check has not been run on that
-commit. The two control survivors change nothing at the ports:
+Run 27, the slice's whole run with both bench changes, caught 28 of 30
+mutants in the draw of all and 17 of 20 in control, covered 555 of 557
+lines, and passed its gate-level runs (24 of 24). Its four survivors are
+those of record 07 less ``swq_disp_out.sv:199``.
+
+The MBIST cases of commit 93b9479 were also seen to fail on a copy of
+the RTL with the drain status mutated by hand (``swq_ingress.sv:104``,
+the one survivor of the draw of all at 118731e), and run 28 caught it.
+The two control survivors change nothing at the ports:
 
 - ``swq_store_ctrl.sv:226`` (no reset on ``read_valid``): it differs only
   in the first cycle of reset, when every reader of it is in reset too,
@@ -97,7 +104,5 @@ commit. The two control survivors change nothing at the ports:
 What was not run
 ----------------
 
-- A whole run of the top with the empty pending list (about 200 minutes
-  alone on the machine).
-- The top's gate-level runs of the sign-off with the MBIST cases of
-  commit 93b9479.
+- A whole run of the top with the empty pending list and the bench of
+  commit 93b9479 (about 200 minutes alone on the machine).
