@@ -236,6 +236,11 @@ swq_top_PICTURE_RESOLUTION := 0.18
 	    $(PICTURE) flow/common/picture.tcl > $*/logs/picture_route.log 2>&1
 	python3 scripts/shrink_png.py $*/9_route_full.png $@ 4
 
+%/eco.png: %/9_eco.odb
+	@$(call layout-env,$(notdir $*)) PICTURE_RESOLUTION=$($(notdir $*)_PICTURE_RESOLUTION) PICTURE_STAGE=9_eco \
+	    $(PICTURE) flow/common/picture.tcl > $*/logs/picture_eco.log 2>&1
+	python3 scripts/shrink_png.py $*/9_eco_full.png $@ 4
+
 # FLOOR PLAN CHECK
 # The placed slice and its settings against the floorplan and scan targets,
 # then a bad input that the check must refuse.
@@ -263,7 +268,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-gplace: $(TOP)/4_gplace.odb
 top-place: $(TOP)/5_place.odb $(TOP)/layout.png
 top-cts: $(TOP)/6_cts.odb
-top-route: $(TOP)/final/swq_top.def $(TOP)/route.png
+top-route: $(TOP)/final/swq_top.def $(TOP)/route.png $(TOP)/eco.png
 top-gds: $(TOP)/final/swq_top.gds
 top-views: $(TOP)/views/swq_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/swq_top_$(corner).lib)
 flow-place: slice-place top-place
