@@ -101,6 +101,9 @@ The two control survivors change nothing at the ports:
   ``head_done`` is loaded only together with ``head_valid``, so the term
   equals ``head_done`` alone.
 
+Picture: ``runs/swq_top_final.png`` (the layout that run 25 judged,
+after the ECO stage of run 23; ``make build/swq_top/eco.png``).
+
 What was not run
 ----------------
 
