@@ -30,3 +30,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE (from RTL freeze)
+# The 2:1 outline at 56% utilization: std-cell area over the core less the
+# macros and their halos, with the cell area of the first full pass.
+[[goal]]
+figure = "die_area_um2"
+max = 18450

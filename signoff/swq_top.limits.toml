@@ -97,3 +97,11 @@ min = 1000
 [[goal]]
 figure = "bench_accept_latency_max"
 max = 6
+
+# OUTLINE (from RTL freeze)
+# Eight slices at their 56% outline, plain channels, the routed spine and the
+# two caps of the first full pass, with room in the west cap for the size
+# parameter at its planned value.
+[[goal]]
+figure = "die_area_um2"
+max = 287000
