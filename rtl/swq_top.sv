@@ -1,6 +1,6 @@
 // Shared work-queue submission engine: slices, west cap, east cap and control.
 module swq_top #(
-  parameter int          NUM_BATCHES = 16,
+  parameter int          NUM_BATCHES = 32,
   parameter logic [5:0]  RING_NODE = 6'd1,
   parameter logic [31:0] IDCODE = 32'h1573_0001
 ) (

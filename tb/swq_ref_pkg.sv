@@ -4,7 +4,7 @@ package swq_ref_pkg;
   localparam int SLICES = 8;
   localparam int QUEUES = 64;
   localparam int SLOTS = 128;
-  localparam int NUM_BATCHES = 16;          // default of the top
+  localparam int NUM_BATCHES = 32;          // default of the top
   localparam logic [5:0] RING_NODE = 6'd1;
   localparam logic [31:0] IDCODE = 32'h1573_0001;
   localparam logic [31:0] TOP_ID = 32'h5357_0001;
