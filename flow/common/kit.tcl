@@ -8,7 +8,6 @@ set platform_dir $::env(PLATFORM_DIR)
 set site asap7sc7p5t
 set row_height 0.270
 set track_grid 0.144                ;# common pitch of M3 and M5
-set macro_grid_y 2.160              ;# rows and M4 tracks together
 
 proc dbu {} {
     [ord::get_db_block] getDbUnitsPerMicron

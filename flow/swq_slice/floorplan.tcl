@@ -55,12 +55,13 @@ puts "OUTLINE $width x $height um, cells [format %.0f $cell_area] um2"
 
 # STORE BANKS
 # Bank 0 stands at the west end with its pins turned east, bank 1 at the east
-# end with its pins facing west. Each pair is stacked and centred on the
-# height, on the M4 pitch so that the macro pins meet the tracks. The high
-# half's lowest pin lies 48 nm above its edge, so the halves stand a few M4
-# pitches apart, or the router cannot reach that pin without touching the
-# low half.
-set bank_y [snap [expr {($height - 2 * $store_height - $bank_gap) / 2}] $macro_grid_y]
+# end with its pins facing west. Each pair is stacked against the north edge,
+# on the M4 pitch so that the macro pins meet the tracks. A halo against the
+# die edge would keep no cell away from anything. The high half's lowest pin
+# lies 48 nm above its edge, so the halves stand a few M4 pitches apart, or
+# the router cannot reach that pin without touching the low half.
+set m4_pitch 0.048
+set bank_y [snap_down [expr {$height - 2 * $store_height - $bank_gap}] $m4_pitch]
 set high_y [expr {$bank_y + $store_height + $bank_gap}]
 set bank1_x [snap_down [expr {$width - $store_width}] $track_grid]
 place_macro -macro_name $macro(bank0_low) -location [list 0 $bank_y] -orientation MY -exact
@@ -72,7 +73,7 @@ place_macro -macro_name $macro(bank1_high) -location [list $bank1_x $high_y] -or
 # Back to back in the middle of the north edge: the low half faces west and
 # the high half east, into the pockets on either side.
 set middle [snap [expr {$width / 2}] $track_grid]
-set stage_y [snap_down [expr {$height - $store_height}] $macro_grid_y]
+set stage_y [snap_down [expr {$height - $store_height}] $m4_pitch]
 place_macro -macro_name $macro(stage_low) -location [list [expr {$middle - $store_width}] $stage_y] -orientation R0 -exact
 place_macro -macro_name $macro(stage_high) -location [list $middle $stage_y] -orientation MY -exact
 

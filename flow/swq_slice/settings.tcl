@@ -1,8 +1,9 @@
 # OUTLINE
-# The short side is set by the stacked store bank and its two halos. The long
-# side is twice that, and may grow only if the cells do not fit at the target.
-set slice_width 196.0
-set slice_height 98.0
+# The short side is set by the stacked store bank, which stands against the
+# north edge with its halo facing the core only. The long side is twice that,
+# and may grow only if the cells do not fit at the target.
+set slice_width 191.808
+set slice_height 95.85
 set target_utilization 0.56
 set macro_halo 2.0
 set bank_gap 0.144                  ;# between the stacked halves of a bank
