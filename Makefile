@@ -36,6 +36,40 @@ bump-sources-case: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
 	    echo "no_vdd_m9: passed, but must fail"; exit 1; \
 	else echo "no_vdd_m9: refused, as it must be"; fi
 
+# SCAN CHAIN LIST
+# The chain list of both levels and the summary tables of the test document,
+# from the chain reports of a layout run. LAYOUT_RUN names that run, since
+# the files carry it.
+CHAIN_SLICE_REPORT ?= $(BUILD)/swq_slice/reports/scan_chains.tsv
+CHAIN_TOP_REPORT ?= $(BUILD)/swq_top/reports/scan_chains.tsv
+CHAIN_CASES := $(BUILD)/chain_list_cases
+
+chain-list:
+	@test -n "$(LAYOUT_RUN)" || { echo "chain-list: give LAYOUT_RUN, the run that wrote the reports"; exit 1; }
+	python3 scripts/chain_list.py --slice $(CHAIN_SLICE_REPORT) --top $(CHAIN_TOP_REPORT) --run $(LAYOUT_RUN) \
+	    --list doc/scan_chains.tsv --summary doc/scan_chains.inc
+
+# A top report without chain 15, and a slice report with a line cut short.
+# Each must be refused with its own message.
+# $(call chain-list-case,NAME,SLICE REPORT,TOP REPORT,MESSAGE)
+chain-list-case = if python3 scripts/chain_list.py --slice $(2) --top $(3) --run case --list $(CHAIN_CASES)/$(1).list \
+        --summary $(CHAIN_CASES)/$(1).inc > $(CHAIN_CASES)/$(1).log 2>&1; then \
+        echo "$(1): passed, but must fail"; exit 1; \
+    elif grep -q '$(4)' $(CHAIN_CASES)/$(1).log; then \
+        echo "$(1): refused with '$(4)', as it must be"; \
+    else \
+        echo "$(1): refused, but without '$(4)'"; cat $(CHAIN_CASES)/$(1).log; exit 1; \
+    fi
+
+chain-list-cases:
+	@mkdir -p $(CHAIN_CASES)
+	@awk -F'\t' -f tests/cases/chain_list/missing_chain.awk $(CHAIN_TOP_REPORT) > $(CHAIN_CASES)/missing_chain.tsv
+	@sed -f tests/cases/chain_list/cut_line.sed $(CHAIN_SLICE_REPORT) > $(CHAIN_CASES)/cut_line.tsv
+	@$(call chain-list-case,missing_chain,$(CHAIN_SLICE_REPORT),$(CHAIN_CASES)/missing_chain.tsv,15 chains)
+	@$(call chain-list-case,cut_line,$(CHAIN_CASES)/cut_line.tsv,$(CHAIN_TOP_REPORT),5 fields)
+
+.PHONY: chain-list chain-list-cases
+
 include model/model.mk
 include ci.mk
 include tools/gls.mk
