@@ -70,6 +70,29 @@ chain-list-cases:
 
 .PHONY: chain-list chain-list-cases
 
+# PIN MAP
+# The top's pin table of the integration notes, from the top's LEF.
+PIN_MAP_LEF ?= $(BUILD)/swq_top/views/swq_top.lef
+
+pin-map:
+	@test -n "$(LAYOUT_RUN)" || { echo "pin-map: give LAYOUT_RUN, the run that wrote the LEF"; exit 1; }
+	python3 scripts/pin_map.py $(PIN_MAP_LEF) --run $(LAYOUT_RUN) --out doc/pin_map.inc
+
+# A pin moved off its edge must be refused.
+pin-map-case:
+	@mkdir -p $(BUILD)/pin_map_case
+	@awk -f tests/cases/pin_map/pin_inside.awk $(PIN_MAP_LEF) > $(BUILD)/pin_map_case/pin_inside.lef
+	@if python3 scripts/pin_map.py $(BUILD)/pin_map_case/pin_inside.lef --run case \
+	        --out $(BUILD)/pin_map_case/pin_inside.inc > $(BUILD)/pin_map_case/pin_inside.log 2>&1; then \
+	    echo "pin_inside: passed, but must fail"; exit 1; \
+	elif grep -q 'scan_out\[3\] .* is on no edge' $(BUILD)/pin_map_case/pin_inside.log; then \
+	    echo "pin_inside: refused, as it must be"; \
+	else \
+	    echo "pin_inside: refused, but not for scan_out[3]"; cat $(BUILD)/pin_map_case/pin_inside.log; exit 1; \
+	fi
+
+.PHONY: pin-map pin-map-case
+
 include model/model.mk
 include ci.mk
 include tools/gls.mk
