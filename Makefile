@@ -93,6 +93,17 @@ pin-map-case:
 
 .PHONY: pin-map pin-map-case
 
+# IR MAP
+# A picture of the top's static IR drop from a sign-off run's IR check, with
+# the bumps, at the supply of that check and full scale at the top's share.
+IR_MAP_DIR ?= $(BUILD)/signoff/swq_top/ir
+
+ir-map:
+	python3 scripts/ir_map.py --vdd $(IR_MAP_DIR)/VDD.voltage.csv --vss $(IR_MAP_DIR)/VSS.voltage.csv \
+	    --width 873.072 --height 336.15 --supply 0.7 --limit-pct 1.8 --out runs/swq_top_ir.png
+
+.PHONY: ir-map
+
 include model/model.mk
 include ci.mk
 include tools/gls.mk
