@@ -1,0 +1,394 @@
+Test of the shared work-queue submission engine
+===============================================
+
+The engine is delivered as one hard macro, ``swq_top``, which holds eight
+copies of the hardened partition ``swq_slice``. Its test structures are
+full mux scan on ``core_clk``, a scan-mode bypass around each of the 56
+SRAM macros, and a memory BIST controller in every slice that is started
+and read through an IEEE 1149.1 TAP. These notes are for the team that
+tests the macro in the uncore. Ports, registers and the TAP instructions
+are specified in the interface specification (*Interface of the shared
+work-queue submission engine*), and the test architecture in the
+specification (*Shared work-queue submission engine*, section Test).
+
+No ATPG pattern set is part of this release, and no fault coverage has
+been computed. Patterns are to be generated from the final netlists of
+both levels with the chain list below.
+
+Scan
+----
+
+Modes
+~~~~~
+
+Scan uses four ports of the top. ``scan_mode`` stays high for the whole
+scan test, and ``scan_en`` selects shift or capture.
+
+========= =========== ========= ========= =====================================
+mode      core_clk    scan_mode scan_en   what the design does
+========= =========== ========= ========= =====================================
+shift     100 MHz     1         1         every scan flop takes its chain input
+capture   100 MHz     1         0         functional logic, SRAMs bypassed
+========= =========== ========= ========= =====================================
+
+Shift and capture both run at 100 MHz (10 ns) on ``core_clk``. The chain
+inputs are ``scan_in[15:0]`` and the outputs ``scan_out[15:0]``, all on the
+south edge below the west cap. Every clock gate takes ``scan_en`` as its
+test enable, so every register shifts.
+
+``scan_mode`` does three things:
+
+- The test clock muxes (``u_ctrl.u_ring_clock_mux`` and
+  ``u_ctrl.u_tap_clock_mux``) give the ring stop and the TAP registers
+  ``core_clk`` in place of ``ring_clk`` and ``tap_tck``. Those two clock
+  ports are then unused, and should be held low.
+- The core and ring reset synchronisers are bypassed, and ``tap_trst_n``
+  is held inactive inside the macro.
+- Every SRAM wrapper drives an image of the macro's inputs onto its read
+  data.
+
+Resets in scan mode
+~~~~~~~~~~~~~~~~~~~
+
+Every register of the core and the ring stop has a synchronous reset,
+since no scan flop of the kit has an asynchronous one. In scan mode
+``core_rst_n`` and ``ring_rst_n`` reach these registers through the reset
+muxes without their synchronisers, so each acts as an ordinary data input
+of the capture clock. A reset taken low acts on the next rising edge of
+``core_clk`` with ``scan_en`` low, and has no effect on the chains during
+shift. Each slice still re-times the core reset by two registers of its
+own, which are on the chains.
+
+The six registers of the TAP controller that take ``tap_trst_n``
+asynchronously (its four state bits, the BIST request and ``tap_tdo``)
+are not scan flops and are on no chain. In scan mode they run on
+``core_clk`` with their reset held off. Holding ``tap_tms`` high keeps the
+controller in Test-Logic-Reset after five clocks, which keeps the BIST
+request low during the test.
+
+SRAM bypass
+~~~~~~~~~~~
+
+In ``scan_mode`` each SRAM wrapper (``swq_sram_64x256``,
+``swq_sram_64x28``) puts an XOR-compacted image of the macro's address,
+enables and write data onto its read data, through one mux level at the
+macro output (specification, section Test). The logic on both sides of
+the 56 macros is thus observable and controllable in capture. The
+interface specification names the bypass in its port table (section
+Top-level ports, Clocks, resets and test) but does not state the image
+bit by bit. That is being settled in the interface now, and until then
+the final netlists are the reference for the bypass. ATPG reads the image
+from the netlist in any case.
+
+The macros themselves are still clocked and enabled by the logic around
+them in scan mode, so their contents do not survive a scan test. Memory
+BIST is a separate test.
+
+Timing of shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift and capture every port of the top has 40% of the 10 ns period
+outside the macro (4.0 ns in and out), counted from the mean arrival of
+``core_clk`` at the port registers, with inputs driven by a
+BUFx4_ASAP7_75t_R and outputs loaded with 10 fF. The sign-off timing
+check covers both modes at the SS, TT and FF corners with extracted
+parasitics:
+
+=============================== =========== =========== =====================
+level and run                   setup, SS   hold, FF    modes
+=============================== =========== =========== =====================
+``swq_slice``, run 24           +828.9 ps   +7.4 ps     shift and capture
+``swq_top``, run 25             +781.7 ps   +7.5 ps     shift and capture
+=============================== =========== =========== =====================
+
+The top's worst hold end in these modes is ``ring_rst_n`` to the ring
+stop (run 25). Flat timing of the top with eight slice netlists also
+passes hold in shift mode at SS and FF (runs 21 and 23).
+
+Chains
+------
+
+Each of the top's 16 chains starts at a core register of the west cap,
+runs through one chain of a north-row slice, then the same chain of the
+south-row slice of that column, and ends in a segment of top registers
+near its ``scan_out`` pin. Chain *j* uses chain *j* mod 4 of slices
+*j* / 4 and *j* / 4 + 4. Each slice has four chains of its own, from its
+``scan_in[3:0]`` to its ``scan_out[3:0]``.
+
+.. include:: scan_chains.inc
+
+These tables and the chain list are generated by ``scripts/chain_list.py``
+from the scan chain reports of layout run 23 (``make chain-list
+LAYOUT_RUN=23``), the layout that sign-off run 25 judged. The generator
+stops on a report line that it cannot read, on a chain count other than
+16 and 4, and on a lockup latch that does not stand where the clock
+changes, and it writes nothing then (``make chain-list-cases`` gives it a
+top report without chain 15 and a slice report with a line cut short).
+Run 23 was built with ``NUM_BATCHES`` 16. The release layout at 32 holds
+more top registers, and its list is generated again from its own reports.
+
+The chain list itself is ``doc/scan_chains.tsv``. It holds every element
+of every chain in shift order, from ``scan_in`` to ``scan_out``, with
+these columns:
+
+=========== ===================================================================
+column      contents
+=========== ===================================================================
+level       ``swq_top`` or ``swq_slice``
+chain       chain number, equal to the index of its ``scan_in`` and ``scan_out``
+element     position from ``scan_in``, latches and slice chains included
+flop        index of the flop from ``scan_in``, so a bit needs *flop* + 1 shifts
+            to reach it
+polarity    ``true`` where the flop holds the bit that entered at ``scan_in``,
+            ``inverted`` where it holds its complement
+instance    instance name in the final netlist, without escapes
+clock       the register's own clock (``core_clk``, ``ring_clk`` or ``tap_tck``)
+note        the reason for each lockup latch, and the flops of a slice chain
+=========== ===================================================================
+
+A top row ``u_slice_N/chainC`` stands for chain C of that slice, whose
+flops are listed once under level ``swq_slice`` and take the flop indices
+that the row gives. Each scan flop passes its bit on inverted (SI to QN),
+so a chain with an odd number of flops inverts from ``scan_in`` to
+``scan_out``.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Every lockup latch is a DLLx1, clocked like the register before it, which
+holds that register's bit until the falling edge of ``core_clk``. There are
+two kinds:
+
+- Each slice chain ends on its own exit latch (``scan_lockup_C`` in the
+  slice), because the chain leaves the partition there and the next
+  register, in the other slice or in the top, is on another branch of the
+  clock tree.
+- A top chain has a latch (``scan_lockup_J_P``, chain J, position P)
+  wherever it changes between ``core_clk``, ``ring_clk`` and ``tap_tck``
+  registers. In scan mode the ring and TAP registers take ``core_clk``
+  through the test clock muxes, about 75 ps after the core registers
+  (run 13, before hold repair in the test modes). Run 23 has 27 such
+  latches on chains 5 to 13 and 15.
+
+No chain ends on a latch. The generator takes a register's clock from
+its unit (``u_ctrl.u_ring_stop`` and ``u_ctrl.u_ring_rst_sync`` on
+``ring_clk``, ``u_ctrl.u_tap`` on ``tap_tck``). The counts agree with the
+clock tree table of the layout targets (run 21): 165 registers on
+``ring_clk``, all on chains, and 417 on ``tap_tck``, of which the six
+TAP controller registers are off the chains. The netlist trace of the
+scan shift run checks the same latches against the clock nets
+themselves.
+
+Memory BIST
+-----------
+
+Each slice holds one March C- controller that runs on all seven of its
+macros at once, and MBIST_START runs all eight slices together, so one run
+tests all 56 macros. BIST runs on ``core_clk`` at 850 MHz, with
+``scan_mode`` and ``scan_en`` low. Its timing is the sign-off mode
+``bist``, whose constraints equal those of the functional mode.
+
+==== ===================== =================== ========================
+m    instance in a slice   macro               contents
+==== ===================== =================== ========================
+0    ``u_store0_low``      fakeram7_64x256     store bank 0, low half
+1    ``u_store0_high``     fakeram7_64x256     store bank 0, high half
+2    ``u_store1_low``      fakeram7_64x256     store bank 1, low half
+3    ``u_store1_high``     fakeram7_64x256     store bank 1, high half
+4    ``u_staging_low``     fakeram7_64x256     staging buffer, low half
+5    ``u_staging_high``    fakeram7_64x256     staging buffer, high half
+6    ``u_table``           fakeram7_64x28      process-ID table
+==== ===================== =================== ========================
+
+Macro *k* of the result register is macro *m* of slice *s*, with
+*k* = 7 *s* + *m*, and its instance is ``u_slice_s/`` followed by the name
+above and ``.u_macro``.
+
+The algorithm is March C- over the 64 words of each macro: write 0
+upwards, then read 0 and write 1 upwards, read 1 and write 0 upwards,
+read 0 and write 1 downwards, read 1 and write 0 downwards, and read 0.
+That is 10 x 64 = 640 operations, one a core cycle, on every macro in
+parallel. From the RTL (``swq_mbist``), a slice's controller reports done
+643 core cycles after its start, the last three cycles being its compare
+pipeline. A whole run through the TAP takes longer, because it first
+waits for the engine to drain and afterwards reads every slice's results
+over the configuration bus. On run 23's netlists with an empty engine,
+``ing_ready`` rose 1,308 core cycles after the TAP entered Run-Test/Idle.
+The interface does not state the run length. It should carry at least the
+640 operations and the controller's 643 cycles.
+
+The first failing address of a macro is the address of the first read,
+in March order, that returned a wrong bit. For a single stuck-at-1 bit
+that is its own address, found by the first ascending read of zeros, and
+for a stuck-at-0 bit the second element finds it. The interface says
+"first failing address" without this order, and should state it.
+
+Running BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP has a 4-bit instruction register, which captures 4'b0001.
+Test-Logic-Reset selects IDCODE. TMS and TDI are sampled on the rising
+edge of ``tap_tck`` and ``tap_tdo`` changes on its falling edge, at up to
+50 MHz. The instructions are those of the interface specification
+(section Test access port):
+
+======== ============= ======= ===============================================
+code     instruction   length  data register
+======== ============= ======= ===============================================
+4'b0001  IDCODE        32      32'h1573_0001
+4'b1000  MBIST_START   1       bypass bit; entering Run-Test/Idle starts a run
+4'b1001  MBIST_RESULT  400     the BIST results, below
+4'b1111  BYPASS        1       bypass bit, captures 0
+others   BYPASS        1       as BYPASS
+======== ============= ======= ===============================================
+
+The IDCODE value is the default of the top's parameter ``IDCODE``, and it
+is fixed in the delivered netlist (version 1, part number 16'h5730,
+manufacturer 11'h000, bit 0 set). Another value needs a new netlist of the
+top.
+
+A run goes as follows:
+
+#. Run ``core_clk`` at 850 MHz and ``tap_tck`` at up to 50 MHz, with
+   ``scan_mode`` and ``scan_en`` low. Hold ``core_rst_n`` low for at least
+   eight core cycles and ``ring_rst_n`` for at least three ``ring_clk``
+   cycles, and reset the TAP by ``tap_trst_n`` or by five clocks with TMS
+   high. Wait until ``ing_ready`` is high, three cycles after the
+   synchronised core reset ends.
+#. Shift 4'b1000 (MBIST_START) into the instruction register and go to
+   Run-Test/Idle. The run starts when the controller enters Run-Test/Idle
+   with this instruction. It starts once for each entry, so a second run
+   needs the TAP to leave Run-Test/Idle and come back.
+#. Wait for the run to end. With nothing held in the engine, 2,000 core
+   cycles are enough (1,308 were measured on run 23's netlists).
+#. Shift 4'b1001 (MBIST_RESULT) into the instruction register, then shift
+   400 bits out of the data register. Bits 7:0 are all ones once the run
+   has ended. Until then the register captures all zeros, so it can be
+   polled.
+
+MBIST_RESULT, shifted out bit 0 first (interface, section Test access
+port):
+
+==================== =========================================================
+bits                 contents
+==================== =========================================================
+7:0                  run done, bit *s* for slice *s*
+8 + 7k + 5 : 8 + 7k  first failing address of macro *k*
+8 + 7k + 6           macro *k* failed
+==================== =========================================================
+
+From the RTL (``swq_tap``, ``swq_bist_seq``): the register captures all
+zeros from MBIST_START until every slice's results have been gathered, and
+after a core reset. The interface does not state this, and should.
+
+The same results can be read over the register ring, from each slice's
+``BIST_STATUS`` and ``BIST_ADDR[m]`` registers, and the top's ``STATUS``
+shows a run in progress and a run done (interface, section Register map).
+
+What the engine does during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (sections Memory BIST, Submission and answer,
+Register ring and Resets) states the following, which the test program
+must allow for:
+
+- ``ing_ready`` falls after MBIST_START and stays low until the run has
+  ended. Every write taken before it fell is answered as usual.
+- The run starts only once every slice is empty, no batch, fetch or done
+  record is pending, every completion record has been written and
+  answered, and both engine output queues are empty. The engines must
+  therefore keep taking descriptors and the AXI4 ports must keep
+  answering, or the run never starts. There is no time-out. On a tester
+  the engine is empty after the core reset, so the run does not wait.
+- Ring requests to slice registers are answered with SLVERR during the
+  run, and the top's registers answer as usual.
+- At the end the slices return to their reset state, apart from their
+  BIST results. Queue settings and the process-ID tables must be written
+  again.
+- A TAP reset does not stop a run. A core reset ends it, with the rest of
+  the core logic.
+
+From the RTL, ``ing_ready`` falls within five core cycles of the
+``tap_tck`` edge that enters Run-Test/Idle (a two-stage synchroniser, the
+start edge and the ready register). The interface gives no bound, and the
+testbench holds it to 200 cycles.
+
+Gate-level runs
+---------------
+
+The routed netlists were simulated as below. Every one of these runs is
+without delays: the cells are the kit's models at zero delay and the SRAMs
+take the project's behavioural models. They show connectivity and
+function, not timing. Timing in shift and capture is covered by the
+sign-off timing check in those modes (above), and BIST at speed by the
+same check in the mode ``bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 34 16
+
+   * - run
+     - netlists
+     - what it shows
+     - result
+   * - ``make scan-shift-top``
+     - the top and eight copies of the slice, routed (run 23)
+     - The chain trace follows every chain through the netlist from
+       ``scan_in`` to ``scan_out``, each element taking the output of the
+       one before it, with a latch at every change of clock. Then a marked
+       pattern is shifted at 100 MHz through all 16 chains, which pass
+       through all 32 slice chains. It must appear at ``scan_out`` after
+       exactly the listed number of flops, with the chain's polarity and
+       no unknown bit.
+     - pass: 16 chains of 3,598 to 3,603 flops, 3,755 shifts
+   * - ``make scan-shift-slice``
+     - the slice alone, routed
+     - The same for the slice's four chains.
+     - pass (run record *Gate-level and four-state simulations*), on the
+       slice netlist that is still current
+   * - ``make gls-tap-bist``
+     - the top and eight copies of the slice, routed (run 23)
+     - IDCODE after Test-Logic-Reset and by instruction, the captured
+       instruction 0001, BYPASS (40 bits delayed by one clock), and a BIST
+       run started by MBIST_START, after which MBIST_RESULT shows all eight
+       done bits and all 56 macros passing.
+     - pass: IDCODE 32'h1573_0001, 56 of 56 passed, run ended 1,308 core
+       cycles after Run-Test/Idle
+   * - sign-off, bench run ``mbist`` on the final netlist
+     - top: its final netlist (run 23) with the slices from RTL, run 25;
+       slice: its final netlist in place of slice 0, run 24
+     - One stuck bit planted in each of the 56 macros and a second one in
+       every third macro, then a stuck bit in the process-ID tables of
+       slices 0 and 3. Each macro's fail flag and first failing address
+       must match in MBIST_RESULT and in ``BIST_STATUS`` and
+       ``BIST_ADDR``. Also BIST under traffic and with a transfer held
+       back, which must hold the run back.
+     - pass from three random starts and from all ones
+   * - ``make gls-tap-bist-case``
+     - the top and eight copies of the slice, routed
+     - A stuck-at-1 bit in slice 3's process-ID table at address 37. The
+       TAP run must fail and report macro 27 at address 37.
+     - failed as required on the netlists of the run record *Gate-level
+       and four-state simulations* (top routed in run 12); not rerun on
+       run 23's
+
+At zero delay a simulation cannot show what a lockup latch does, and a
+netlist without one still shifts. The chain trace before each shift run
+checks instead that every latch stands in the netlist where the list
+places it and that no chain changes clock without one. Its bad case
+takes a slice's exit latch out of the netlist (``make
+scan-shift-cases``).
+
+Open points in the interface
+----------------------------
+
+The interface specification does not yet state these, which the test
+program needs. Each is given above from the RTL:
+
+- the SRAM scan image, bit by bit (being settled now);
+- the BIST run length (640 operations, 643 controller cycles);
+- the meaning of the first failing address (first failing read in March
+  order);
+- that MBIST_RESULT captures zeros until a run's results are gathered and
+  after a core reset;
+- how soon ``ing_ready`` falls after MBIST_START.
