@@ -1,11 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and got only the requirements and the plan. A second set of cases was
-later worked through the plan and the requirements. Each fault below was
-shown with a concrete case. The last column names the testbench run
-(``+test=NAME`` of ``swq_tb``), model or layout run that covers it.
+Before design work the plan was read against the requirements alone.
+Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards, with its budgets
+recomputed. A second reading later worked further cases through the plan
+and the requirements, and the protocol models found two more faults.
+
+Each finding below is a fault shown by a failing case, with its severity
+and its fix, or the reason for none. The last column names the testbench
+run (``+test=NAME`` of ``swq_tb``), model or layout run that covers it.
 
 First review
 ------------
