@@ -1,12 +1,14 @@
 Design review
 =============
 
-Before design work the plan was read against the requirements alone.
-Concrete cases were worked through it step by step: area and pin counts
-against the floorplan, timing budgets across boundaries and corners, the
-clock and power plans, and the design's own hazards, with its budgets
-recomputed. A second reading later worked further cases through the plan
-and the requirements, and the protocol models found two more faults.
+Before design work the plan was read against the requirements alone, in
+three separate readings, one on ordinary operation, one on limits, errors
+and mode changes, and one on the budgets. Concrete cases were worked
+through it step by step (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards), and its budgets were recomputed. A second reading later worked
+further cases through the plan and the requirements, and the protocol
+models found two more faults.
 
 Each finding below is a fault shown by a failing case, with its severity
 and its fix, or the reason for none. The last column names the testbench
