@@ -21,8 +21,8 @@ Scan
 Modes
 ~~~~~
 
-Scan uses four ports of the top. ``scan_mode`` stays high for the whole
-scan test, and ``scan_en`` selects shift or capture.
+``scan_mode`` stays high for the whole scan test, and ``scan_en`` selects
+shift or capture.
 
 ========= =========== ========= ========= =====================================
 mode      core_clk    scan_mode scan_en   what the design does
@@ -50,8 +50,8 @@ test enable, so every register shifts.
 Resets in scan mode
 ~~~~~~~~~~~~~~~~~~~
 
-Every register of the core and the ring stop has a synchronous reset,
-since no scan flop of the kit has an asynchronous one. In scan mode
+The registers of the core and the ring stop that have a reset take it
+synchronously, since no scan flop of the kit has an asynchronous one. In scan mode
 ``core_rst_n`` and ``ring_rst_n`` reach these registers through the reset
 muxes without their synchronisers, so each acts as an ordinary data input
 of the capture clock. A reset taken low acts on the next rising edge of
@@ -155,9 +155,10 @@ so a chain with an odd number of flops inverts from ``scan_in`` to
 Lockup latches
 ~~~~~~~~~~~~~~
 
-Every lockup latch is a DLLx1, clocked like the register before it, which
-holds that register's bit until the falling edge of ``core_clk``. There are
-two kinds:
+Every lockup latch is a DLLx1, clocked like the register before it. It is
+open while the clock is low, so it passes that register's bit on at the
+falling edge, half a cycle after the bit was launched. There are two
+kinds:
 
 - Each slice chain ends on its own exit latch (``scan_lockup_C`` in the
   slice), because the chain leaves the partition there and the next
@@ -218,10 +219,11 @@ The interface does not state the run length. It should carry at least the
 640 operations and the controller's 643 cycles.
 
 The first failing address of a macro is the address of the first read,
-in March order, that returned a wrong bit. For a single stuck-at-1 bit
-that is its own address, found by the first ascending read of zeros, and
-for a stuck-at-0 bit the second element finds it. The interface says
-"first failing address" without this order, and should state it.
+in March order, that returned a wrong bit. For stuck bits that is the
+lowest address with a bit stuck at 1, which the first ascending read of
+zeros finds, or else the lowest address with a bit stuck at 0. The
+interface says "first failing address" without this order, and should
+state it.
 
 Running BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,8 +261,8 @@ A run goes as follows:
    Run-Test/Idle. The run starts when the controller enters Run-Test/Idle
    with this instruction. It starts once for each entry, so a second run
    needs the TAP to leave Run-Test/Idle and come back.
-#. Wait for the run to end. With nothing held in the engine, 2,000 core
-   cycles are enough (1,308 were measured on run 23's netlists).
+#. Wait for the run to end. With nothing held in the engine we allow
+   2,000 core cycles (1,308 were measured on run 23's netlists).
 #. Shift 4'b1001 (MBIST_RESULT) into the instruction register, then shift
    400 bits out of the data register. Bits 7:0 are all ones once the run
    has ended. Until then the register captures all zeros, so it can be
@@ -355,8 +357,8 @@ same check in the mode ``bist``.
      - pass: IDCODE 32'h1573_0001, 56 of 56 passed, run ended 1,308 core
        cycles after Run-Test/Idle
    * - sign-off, bench run ``mbist`` on the final netlist
-     - top: its final netlist (run 23) with the slices from RTL, run 25;
-       slice: its final netlist in place of slice 0, run 24
+     - top: its final netlist (run 23) with the slices from RTL, run 28;
+       slice: its final netlist in place of slice 0, run 27
      - One stuck bit planted in each of the 56 macros and a second one in
        every third macro, then a stuck bit in the process-ID tables of
        slices 0 and 3. Each macro's fail flag and first failing address
@@ -369,8 +371,7 @@ same check in the mode ``bist``.
      - A stuck-at-1 bit in slice 3's process-ID table at address 37. The
        TAP run must fail and report macro 27 at address 37.
      - failed as required on the netlists of the run record *Gate-level
-       and four-state simulations* (top routed in run 12); not rerun on
-       run 23's
+       and four-state simulations*, before run 23; not rerun on run 23's
 
 At zero delay a simulation cannot show what a lockup latch does, and a
 netlist without one still shifts. The chain trace before each shift run
