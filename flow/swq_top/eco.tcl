@@ -33,6 +33,11 @@ proc slew_misses {} {
 }
 
 proc pin_location {iterm} {
+    if {[$iterm getTypeName] eq "dbBTerm"} {
+        set box [$iterm getBBox]
+        return [list [expr {double([$box xMin] + [$box xMax]) / 2 / [dbu]}] \
+            [expr {double([$box yMin] + [$box yMax]) / 2 / [dbu]}]]
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         set box [[$iterm getInst] getBBox]
@@ -49,9 +54,13 @@ set_max_transition 300 [current_design]
 set misses [slew_misses]
 puts "ECO [llength $misses] pins over the slew limit after routing"
 
-# Names in the database escape their brackets, the timer's do not.
+# Names in the database escape their brackets, the timer's do not. A name
+# without a hierarchy separator is an output port.
 proc find_iterm {block name} {
     set split [string last / $name]
+    if {$split < 0} {
+        return [$block findBTerm $name]
+    }
     set inst_name [string range $name 0 [expr {$split - 1}]]
     set pin_name [string range $name [expr {$split + 1}] end]
     set inst [$block findInst $inst_name]

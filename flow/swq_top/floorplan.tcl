@@ -205,6 +205,37 @@ for {set pass 0} {$pass < 6} {incr pass} {
         }
     }
 }
+# Constant outputs come from a tie cell through a buffer for each port.
+# Neither has a driver with a region, so the buffers go to the cap on their
+# port's side and the ties with their loads. Left free, a tie and its
+# buffers stood in the spine, 130 um from their west-edge ports, and missed
+# the slew limit there.
+set half_width [expr {round($width / 2 * [dbu])}]
+foreach inst $glue {
+    if {[dict exists $place $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            set side [expr {[[$bterm getBBox] xMin] < $half_width ? "west_cap" : "east_cap"}]
+            dict set place $inst $side
+        }
+    }
+}
+foreach inst $glue {
+    if {[dict exists $place $inst] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[dict exists $place [$other getInst]]} {
+                dict set place $inst [dict get $place [$other getInst]]
+                break
+            }
+        }
+    }
+}
+
 set joined 0
 foreach inst $glue {
     if {[dict exists $place $inst]} {
