@@ -28,8 +28,31 @@ partition  swq_slice  u_slice_0 to u_slice_7 26,000 each  4 x fakeram7_64x256
                                                           (staging), 1 x
                                                           fakeram7_64x28
                                                           (process-ID table)
-top        swq_top    one                    18,000       the eight slices
+top        swq_top    one                    44,300       the eight slices
 ========== ========== ====================== ============ =====================
+
+The plan gave the top 18,000 cells. Synthesis gives 44,273 at
+``NUM_BATCHES`` 32, of them 13,740 registers, held mostly by these units:
+
+======================================== ========= ==========================
+unit                                     registers what they hold
+======================================== ========= ==========================
+engine output queues (two)               6,252     five entries of 518 bits
+                                                   and the port register each
+completion table and tag pool            3,383     about 102 a tag, with the
+                                                   order and free FIFOs
+fetch port                               1,673     the read data register and
+                                                   its two broadcast delay
+                                                   registers
+TAP, ring stop and configuration master  1,162     two 400-bit result
+                                                   registers among them
+ingress and write port                   829       the ingress register and
+                                                   the record register
+======================================== ========= ==========================
+
+The dispatch and read lanes and the AND-OR reduction of the slices'
+outputs add combinational cells without registers. Each completion tag
+costs about 200 cells (41,034 at 16 and 44,273 at 32).
 
 The slice is hardened once and placed eight times. Its ports are sized for
 64 completion tags, so the hardened slice does not change with the top's
@@ -297,10 +320,15 @@ Slice
 The slice is a 2:1 rectangle with every signal pin on the long edge that
 faces the spine, on M3 and M5. The hardened slice is drawn with its pin
 edge to the south. North-row copies are placed R0 and south-row copies
-MX, so both rows face the spine. The first outline is about 196 x 98 um,
-the smallest that holds a stacked bank of two 64x256 macros (93.6 um)
-with its halos. Edges snap to the 0.27 um row height and to 0.144 um, the
-common pitch of M3 and M5, so the pins line up with the top's tracks.
+MX, so both rows face the spine. The outline is 191.808 x 95.85 um (444
+steps of 0.432 um by 355 rows). The short side holds a stacked bank of
+two 64x256 macros (93.744 um with the gap between the halves) and one
+2 um halo, since the banks stand against the north edge, where a halo
+would keep no cell away from anything. The first outline, 196.128 x
+98.01 um, kept halos at both ends of the stack and held the cells at
+51.8%. Edges snap to the 0.27 um row height and to 0.144 um, the common
+pitch of M3 and M5, so the pins line up with the top's tracks. The macros
+stand on the 48 nm M4 pitch, so their pins meet the tracks.
 
 Bank 0 is stacked at the west end with its pins facing east, bank 1 at
 the east end facing west, and the staging pair back to back in the middle
@@ -310,17 +338,17 @@ the staging pair.
 
 Utilisation is standard-cell area (taps, buffers and ties included, fill
 and decap excluded) over the core area less the macros and their halos.
-The target is 56%. The macro columns fix the short side, so if the cell
-area is smaller than about 5,000 um2 the utilisation falls short for
-that reason, and it is recorded.
+The target is 56%. The macro columns fix the short side, and the long
+side is twice it, so the outline holds about 4,440 um2 of cells at the
+target.
 
 Top
 ~~~
 
-The top is about 873 x 336 um. A west cap 40 um wide holds the
+The top is 855.792 x 331.83 um. A west cap 40 um wide holds the
 fabric-side units, with the fabric pins on the west edge and the ring and
-TAP pins on the south edge below it. Four partition columns of 196 um are
-separated by plain channels of 6 um. An east cap 30 um wide holds the
+TAP pins on the south edge below it. Four partition columns of 191.8 um
+are separated by plain channels of 6.05 um. An east cap 30 um wide holds the
 dispatch arbiter and output queues, with the engine pins on the east edge.
 The spine between the rows is 140 um high. The plan sized it at 110 um
 for about 2,500 horizontal wires (two 512-bit broadcasts, two dispatch
@@ -351,14 +379,15 @@ Size parameter
 --------------
 
 ``NUM_BATCHES`` sets the completion tags and the order FIFO. It is chosen
-within 16 to 64 from the first synthesis of both levels, to come nearest
-226,000 placed cells in all. The choice and the counts are recorded in
-the run records.
+within 16 to 64 to come nearest 226,000 placed cells at all levels, as
+sign-off counts them. At 16, run 25 counted 222,071. At 32, the planned
+value, the top synthesises 3,239 cells more, and ``NUM_BATCHES`` is 32.
+The counts are in the run records.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit bb5d575, with ``NUM_BATCHES`` 16. The last
+The RTL was frozen at commit bb5d575, with ``NUM_BATCHES`` 16. The last
 changes before it came from the first whole sign-off runs of the top: the
 configuration read lane gained a register in each column (setup on the
 lane from slice 3 into the west cap), and both scan-mode reset bypasses
@@ -367,5 +396,7 @@ consensus term that carried the raw reset past its synchroniser). A later
 change to ``rtl/`` needs a reason from a sign-off or run report, a review
 finding or a failing test, named in its commit.
 
-The outlines are frozen with it: the slice is 196.128 x 98.010 um and the
-top 873.072 x 336.150 um.
+After the freeze, ``NUM_BATCHES`` went from 16 to 32 (commit af0bdd2),
+since 16 left the design further from its planned size, and the outlines
+became the slice's 191.808 x 95.85 um and the top's 855.792 x 331.83 um,
+within the outline goals of 18,450 and 287,000 um2.
