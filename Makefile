@@ -41,6 +41,7 @@ include ci.mk
 include tools/gls.mk
 include tools/targets.mk
 include tools/flat.mk
+include handoff.mk
 include signoff.mk
 
 # TESTBENCH
