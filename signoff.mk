@@ -1,13 +1,13 @@
 # SIGN-OFF
-# Both levels from the RTL to GDS, the sign-off command on each level in turn,
-# and the project's own checks. Every part runs, and the target fails at the
-# end if any part failed. SIGNOFF_ARGS passes options to both sign-off runs,
-# such as --record.
+# Both levels from the RTL to GDS with their hand-off views, the sign-off
+# command on each level in turn, and the project's own checks. Every part
+# runs, and the target fails at the end if any part failed. SIGNOFF_ARGS
+# passes options to both sign-off runs, such as --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := flat-timing flat-timing-case layout-targets layout-targets-case scan-shift gls-tap-bist \
-    xprop-check bump-sources bump-sources-case gds-case
+    xprop-check bump-sources bump-sources-case gds-case handoff-check handoff-check-case
 
-signoff: macro-views layout
+signoff: macro-views layout handoff
 	@failed=""; \
 	signoff run signoff/swq_slice.toml $(SIGNOFF_ARGS) || failed="$$failed swq_slice"; \
 	signoff run signoff/swq_top.toml $(SIGNOFF_ARGS) || failed="$$failed swq_top"; \

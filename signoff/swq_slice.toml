@@ -6,6 +6,26 @@ synth = "build/swq_slice/1_synth.v"
 def = "build/swq_slice/final/swq_slice.def"
 gds = "build/swq_slice/final/swq_slice.gds"
 
+# HAND-OFF VIEWS
+# The views committed under handoff/ against those that make handoff builds
+# from this layout. The manifest holds the commit and the date of its
+# writing, so it is left out.
+[[rebuilt]]
+committed = "handoff/swq_slice/*.lef"
+built = "build/handoff/swq_slice/*.lef"
+
+[[rebuilt]]
+committed = "handoff/swq_slice/*.lib"
+built = "build/handoff/swq_slice/*.lib"
+
+[[rebuilt]]
+committed = "handoff/swq_slice/*.sdc"
+built = "build/handoff/swq_slice/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/swq_slice/*.scan_chains.tsv"
+built = "build/handoff/swq_slice/*.scan_chains.tsv"
+
 # MODES
 [[mode]]
 name = "func"

@@ -7,6 +7,26 @@ synth = "build/swq_top/1_synth.v"
 def = "build/swq_top/final/swq_top.def"
 gds = "build/swq_top/final/swq_top.gds"
 
+# HAND-OFF VIEWS
+# The views committed under handoff/ against those that make handoff builds
+# from this layout. The manifest holds the commit and the date of its
+# writing, so it is left out.
+[[rebuilt]]
+committed = "handoff/swq_top/*.lef"
+built = "build/handoff/swq_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/swq_top/*.lib"
+built = "build/handoff/swq_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/swq_top/*.sdc"
+built = "build/handoff/swq_top/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/swq_top/*.scan_chains.tsv"
+built = "build/handoff/swq_top/*.scan_chains.tsv"
+
 # MODES
 [[mode]]
 name = "func"
