@@ -23,8 +23,14 @@ HANDOFF_MISSING = --missing '$(1)_SS.spef=not extracted: the kit has no max-RC e
 # names the generator, and tools/README.rst the tools.
 handoff-copy = sed '1{/generated-by/d}' $(1) > $(2)
 
+# The run's name as a file, rewritten only when it changes, so that naming
+# the run remakes the manifests.
+$(HANDOFF)/run: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RUN)' | cmp -s - $@ || echo '$(RUN)' > $@
+
 define handoff-rules
-$(HANDOFF)/$(1)/manifest.tsv: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).gds \
+$(HANDOFF)/$(1)/manifest.tsv: $(HANDOFF)/run $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).gds \
     $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
     $(BUILD)/$(1)/reports/scan_chains.tsv $$($(1)_MACRO_LIBS) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS) \
     $(foreach part,$($(1)_HANDOFF_PARTS),$(BUILD)/$(part)/final/$(part).def $(BUILD)/$(part)/final/$(part).spef) \
