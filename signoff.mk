@@ -1,18 +1,18 @@
 # SIGN-OFF
-# Both levels from the RTL to GDS, the sign-off command on each level in turn,
-# and the project's own checks. Every part runs, and the target fails at the
-# end if any part failed. SIGNOFF_ARGS passes options to both sign-off runs,
-# such as --record.
+# Both levels from the RTL to GDS with their hand-off views, the sign-off
+# command on each level in turn, and the project's own checks. Every part
+# runs, and the target fails at the end if any part failed. SIGNOFF_ARGS
+# passes options to both sign-off runs, such as --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := flat-timing flat-timing-case layout-targets layout-targets-case scan-shift gls-tap-bist \
-    xprop-check bump-sources bump-sources-case gds-case
+    xprop-check bump-sources bump-sources-case gds-case handoff-check handoff-check-case
 
 # The parts are made through a variable of their own: a recipe line that
 # names the make variable itself runs even under make -n, which started both
 # sign-off runs on a dry run.
 PART_MAKE = $(MAKE) --no-print-directory
 
-signoff: macro-views layout
+signoff: macro-views layout handoff
 	@failed=""; \
 	signoff run signoff/swq_slice.toml $(SIGNOFF_ARGS) || failed="$$failed swq_slice"; \
 	signoff run signoff/swq_top.toml $(SIGNOFF_ARGS) || failed="$$failed swq_top"; \
