@@ -7,7 +7,8 @@ file mkdir $reports
 set report $reports/$view.rpt
 file delete -force $report $reports/$view.figures $reports/$view.boundary.tsv
 if {$view eq "flat"} {
-    file delete -force $reports/design.rows $reports/boundary.rows
+    file delete -force $reports/design.rows $reports/boundary.rows $reports/clock.rows $reports/clock_slices.rows \
+        $reports/flat.clock.tsv
 }
 
 proc stop {reason} {
@@ -173,6 +174,122 @@ if {$view eq "flat"} {
     set srams [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
     set_timing_derate -cell_delay -early 0.90 $srams
     set_timing_derate -cell_delay -late 1.10 $srams
+}
+
+# CLOCK INSERTION
+# Insertion delay as the layout targets count it: the arrival at a clock pin
+# at its active edge, midway between early and late, less the time of that
+# edge. Lockup latches and clock gates are no registers here, and the SRAMs
+# are counted apart. Of a pin's two transitions, the one that the clock's
+# rising edge drives is the earlier, since rise and fall delays through the
+# tree differ by far less than half a period.
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+proc insertion_group {pin} {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return srams
+    }
+    if {[regexp {^(u_slice_\d+)/} [get_full_name $pin] -> slice]} {
+        return $slice
+    }
+    return top
+}
+
+proc insertion_row {group values} {
+    if {![llength $values]} {
+        stop "no core_clk sinks in the group $group"
+    }
+    set sorted [lsort -real -index 0 $values]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + [lindex $value 0]}]
+    }
+    list $::mode $::corner $group [llength $values] [format %.1f $low] [format %.1f $high] \
+        [format %.1f [expr {$sum / [llength $values]}]] [format %.1f [expr {$high - $low}]] $low_pin $high_pin
+}
+
+if {$view eq "flat"} {
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        set arrivals [lmap property {arrival_max_rise arrival_max_fall} {get_property $pin $property}]
+        if {![llength [get_property $pin clocks]] || ![finite [lindex $arrivals 0]] || ![finite [lindex $arrivals 1]]} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        stop "[llength $unclocked] register clock pins without a clock arrival, such as [lrange $unclocked 0 4]"
+    }
+
+    set clock [get_clocks core_clk]
+    set half_period [expr {[get_property $clock period] / 2.0}]
+    set sinks [open $reports/flat.clock.tsv w]
+    puts $sinks "pin\tgroup\tedge\tclocks\tinsertion"
+    set insertion {}
+    set other_clocks 0
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            set group [insertion_group $pin]
+            set clocks [lsort [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]]
+            if {"core_clk" ni $clocks} {
+                # behind a test clock mux
+                incr other_clocks
+                puts $sinks "$name\t$group\t$edge\t[join $clocks ,]\t-"
+                continue
+            }
+            if {[llength $clocks] > 1} {
+                stop "$name takes [join $clocks {, }], so its core_clk arrival is not its own"
+            }
+            set transitions {}
+            foreach transition {rise fall} {
+                set late [get_property $pin arrival_max_$transition]
+                set early [get_property $pin arrival_min_$transition]
+                if {![finite $early] || ![finite $late]} {
+                    stop "no $transition arrival of core_clk at $name"
+                }
+                lappend transitions [list [expr {($early + $late) / 2.0}] $transition]
+            }
+            set transitions [lsort -real -index 0 $transitions]
+            if {$edge eq "rise"} {
+                set arrival [lindex $transitions 0 0]
+            } else {
+                set arrival [expr {[lindex $transitions 1 0] - $half_period}]
+            }
+            dict lappend insertion $group [list $arrival $name]
+            puts $sinks [format "%s\t%s\t%s\tcore_clk\t%.1f" $name $group $edge $arrival]
+        }
+    }
+    close $sinks
+
+    set slice_groups [lsort -dictionary [lsearch -all -inline -glob [dict keys $insertion] u_slice_*]]
+    if {[llength $slice_groups] != $slice_count} {
+        stop "core_clk reaches registers in [llength $slice_groups] slice copies, not $slice_count"
+    }
+    foreach group {top srams} {
+        if {![dict exists $insertion $group]} {
+            stop "no core_clk sinks in the group $group"
+        }
+    }
+    set slice_values [concat {*}[lmap group $slice_groups {dict get $insertion $group}]]
+    set registers [concat [dict get $insertion top] $slice_values]
+    set all [concat $registers [dict get $insertion srams]]
+    set rows [open $reports/clock.rows w]
+    foreach {group values} [list all $all registers $registers top [dict get $insertion top] slices $slice_values \
+            srams [dict get $insertion srams]] {
+        puts $rows [join [insertion_row $group $values] "\t"]
+    }
+    close $rows
+    set rows [open $reports/clock_slices.rows w]
+    foreach group $slice_groups {
+        puts $rows [join [insertion_row $group [dict get $insertion $group]] "\t"]
+    }
+    close $rows
+    note [format "CLOCK flat %s %s: %d core_clk sinks (%d SRAM clock pins), %d registers on other clocks" \
+        $mode $corner [llength $all] [llength [dict get $insertion srams]] $other_clocks]
 }
 
 # FIGURES
