@@ -4,7 +4,8 @@
 # sessions of its own, as in sign-off, because the constraints count the
 # port budgets from the mean clock arrival over every scene that is loaded.
 # The top alone with the slice's timing views and the slice alone run first,
-# for the comparison.
+# for the comparison. The flat sessions also give core_clk's insertion delay
+# and skew at every register and SRAM clock pin of both levels.
 BUILD ?= build
 
 FLAT_BUILD ?= $(BUILD)/flat
@@ -24,11 +25,12 @@ FLAT_SCRIPT := scripts/flat_timing.tcl
 FLAT_SS_LIBS = $(STD_LIBS) $(SRAM_LIBS)
 FLAT_FF_LIBS = $(FAST_STD_LIBS) $(SRAM_LIBS)
 
-# $(call flat-session,VIEW,MODE,CORNER,SLICE SPEF,FOLDER): one session, its
-# reports and log in FOLDER/MODE_CORNER, and a line with its verdict and time
+# $(call flat-session,VIEW,MODE,CORNER,SLICE SPEF,FOLDER[,SLICE NETLIST]): one
+# session, its reports and log in FOLDER/MODE_CORNER, and a line with its
+# verdict and time
 flat-session = mkdir -p $(5)/$(2)_$(3); start=$$(date +%s); \
     TIMING_VIEW=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_REPORTS=$(5)/$(2)_$(3) \
-    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_NETLIST=$(or $(6),$(FLAT_SLICE_NETLIST)) \
     SLICE_SPEF=$(4) SLICE_VIEW=$(FLAT_SLICE_VIEWS)/swq_slice_$(3).lib TOP_SDC=$(FLAT_TOP_SDC) SLICE_SDC=$(FLAT_SLICE_SDC) \
     CORNER_LIBS='$(FLAT_$(3)_LIBS)' \
     laypnr -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) \
@@ -60,6 +62,16 @@ flat-timing:
 	  { printf 'mode\tcorner\tcheck\tdirection\tflat\tviews\tviews at pin\tviews - flat\twidest at\tworst flat path\n'; \
 	    for session in $(FLAT_SESSIONS); do cat $(FLAT_BUILD)/$$session/boundary.rows 2>/dev/null; done; \
 	  } | column -t -s "$$tab"; echo; \
+	  echo "core_clk insertion in ps at every register and SRAM clock pin of the flat design, at its active"; \
+	  echo "edge and midway between early and late arrival, as the layout targets count it. Skew is the"; \
+	  echo "largest less the smallest in each group. Registers are the top's and the slices' together,"; \
+	  echo "without lockup latches and clock gates. The SRAM clock pins are fed early by design."; echo; \
+	  { printf 'mode\tcorner\tgroup\tsinks\tmin\tmax\tmean\tskew\tmin at\tmax at\n'; \
+	    for session in $(FLAT_SESSIONS); do cat $(FLAT_BUILD)/$$session/clock.rows 2>/dev/null; done; \
+	  } | column -t -s "$$tab"; echo; \
+	  echo "The figures of each slice copy are in MODE_CORNER/clock_slices.rows, and those of each sink"; \
+	  echo "in MODE_CORNER/flat.clock.tsv."; echo; \
+	  cat $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/clock.rows) 2>/dev/null | awk -F "$$tab" -f scripts/flat_clock_row.awk; echo; \
 	  cat $(FLAT_BUILD)/sessions.txt; \
 	} > $$summary; \
 	if grep -q '^FAIL' $(FLAT_BUILD)/sessions.txt || \
@@ -80,4 +92,19 @@ flat-timing-case:
 	    *) echo "flat timing did not refuse the slice parasitics cut short on their annotation"; exit 1;; \
 	esac
 
-.PHONY: flat-timing flat-timing-case
+# The slice netlist with one register's clock pin cut off the tree, which
+# leaves that register unclocked in all eight copies: the session must
+# refuse it on the missing clock arrivals.
+FLAT_CLOCK_CASE := tests/cases/flat_timing/slice_clock_pin_cut.awk
+flat-clock-case:
+	@mkdir -p $(FLAT_BUILD)/clock_case; \
+	awk -f $(FLAT_CLOCK_CASE) $(FLAT_SLICE_NETLIST) > $(FLAT_BUILD)/clock_case/swq_slice.v || exit 1; \
+	verdict=$$($(call flat-session,flat,func,SS,$(FLAT_SLICE_SPEF),$(FLAT_BUILD)/clock_case,$(FLAT_BUILD)/clock_case/swq_slice.v)); \
+	echo "$$verdict"; \
+	case "$$verdict" in \
+	    "FAIL flat func SS: 8 register clock pins without a clock arrival"*) \
+	        echo "flat timing refused the slice with a register's clock pin cut, as it must";; \
+	    *) echo "flat timing did not refuse the slice with a register's clock pin cut"; exit 1;; \
+	esac
+
+.PHONY: flat-timing flat-timing-case flat-clock-case
