@@ -41,6 +41,7 @@ include ci.mk
 include tools/gls.mk
 include tools/targets.mk
 include tools/flat.mk
+include tools/xor_hold.mk
 include signoff.mk
 
 # TESTBENCH

@@ -4,8 +4,8 @@
 # end if any part failed. SIGNOFF_ARGS passes options to both sign-off runs,
 # such as --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS := flat-timing flat-timing-case layout-targets layout-targets-case scan-shift gls-tap-bist \
-    xprop-check bump-sources bump-sources-case gds-case
+SIGNOFF_PARTS := flat-timing flat-timing-case flat-clock-case xor-hold xor-hold-case layout-targets \
+    layout-targets-case scan-shift gls-tap-bist xprop-check bump-sources bump-sources-case gds-case
 
 signoff: macro-views layout
 	@failed=""; \
