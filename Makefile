@@ -109,6 +109,7 @@ include ci.mk
 include tools/gls.mk
 include tools/targets.mk
 include tools/flat.mk
+include tools/xor_hold.mk
 include handoff.mk
 include signoff.mk
 

@@ -4,8 +4,9 @@
 # runs, and the target fails at the end if any part failed. SIGNOFF_ARGS
 # passes options to both sign-off runs, such as --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS := flat-timing flat-timing-case layout-targets layout-targets-case scan-shift gls-tap-bist \
-    xprop-check bump-sources bump-sources-case gds-case handoff-check handoff-check-case
+SIGNOFF_PARTS := flat-timing flat-timing-case flat-clock-case xor-hold xor-hold-case layout-targets \
+    layout-targets-case scan-shift gls-tap-bist xprop-check bump-sources bump-sources-case gds-case \
+    handoff-check handoff-check-case
 
 # The parts are made through a variable of their own: a recipe line that
 # names the make variable itself runs even under make -n, which started both
