@@ -96,11 +96,16 @@ pin-map-case:
 # IR MAP
 # A picture of the top's static IR drop from a sign-off run's IR check, with
 # the bumps, at the supply of that check and full scale at the top's share.
+# The outline comes from the routed top's DEF.
 IR_MAP_DIR ?= $(BUILD)/signoff/swq_top/ir
+IR_MAP_DEF ?= $(BUILD)/swq_top/final/swq_top.def
 
 ir-map:
+	@outline=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(IR_MAP_DEF)); \
+	test -n "$$outline" || { echo "ir-map: no outline in $(IR_MAP_DEF)"; exit 1; }; \
+	set -- $$outline; \
 	python3 scripts/ir_map.py --vdd $(IR_MAP_DIR)/VDD.voltage.csv --vss $(IR_MAP_DIR)/VSS.voltage.csv \
-	    --width 873.072 --height 336.15 --supply 0.7 --limit-pct 1.8 --out runs/swq_top_ir.png
+	    --width $$1 --height $$2 --supply 0.7 --limit-pct 1.8 --out runs/swq_top_ir.png
 
 .PHONY: ir-map
 
