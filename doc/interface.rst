@@ -423,6 +423,58 @@ written again. ``ing_ready`` then rises.
 
 A TAP reset during a run does not stop it.
 
+A run started and read through the TAP needs only ``core_clk`` and
+``tap_tck``. ``ring_clk`` may stop at any time, also while a ring request
+is in the stop's crossing. The request then waits, and BIST runs and
+result reads go ahead, as does a core reset. Once the clock runs again and
+``ring_rst_n`` has been applied, the request is either answered or lost.
+
+Scan test
+---------
+
+In scan mode (``scan_mode`` high) the ring and TAP registers take
+``core_clk``, ``core_rst_n`` bypasses its synchroniser, and each of the 56
+SRAM wrappers drives an image of its macro's inputs onto its read data in
+place of the macro's output. With ``scan_en`` high the registers on the 16
+chains shift from ``scan_in`` to ``scan_out``; with ``scan_en`` low they
+capture as in functional operation. The chain lists are delivered with the
+netlists. ``scan_mode`` changes only while the ring is idle.
+
+In scan mode the core reset acts at the first rising edge of ``core_clk``
+that samples ``core_rst_n`` low, so ``ing_ready`` is low after that edge.
+``ing_ready`` rises at the third edge that samples ``core_rst_n`` high
+again.
+
+Read data bit *i* of a wrapper in scan mode is bit *i* of the macro's
+write-data input XORed with bit *i* mod 8 of the control byte
+{``we``, ``ce``, ``addr[5:0]``} of the same cycle (``we`` is bit 7). The
+inputs are those at the macro's pins, after the BIST input select, and the
+image follows them within the cycle. Every byte of a read is thus the same
+byte off the write data. In capture, with BIST idle, the write-data inputs
+hold:
+
+========================= =====================================================
+macros                    write-data input
+========================= =====================================================
+m0 to m3 (store)          the slice's last accepted write, with its header as
+                          stored: bits 35:16, 36 and 48:37 as at dispatch,
+                          54:49 the completion tag of a batch (else 0), 55 set
+                          when the process-ID lookup missed
+m4, m5 (staging buffer)   the last read beat that the slice took
+m6 (process-ID table)     bits 27:0 of the data field of the last ring request
+                          that the stop handed to the core, whatever its
+                          address
+========================= =====================================================
+
+A process-ID lookup compares the table's read data in the cycle after the
+write entered the slice. When the slice takes no other write in that cycle
+the table's port is idle, with ``ce`` and ``we`` low and the address of the
+lookup, so entry *i* reads as the image with the control byte {0, 0, *i*}.
+The valid bits are flops and keep their values in scan mode. A dispatched
+descriptor read from the store carries header bits 55:49 as 0, and a line
+drained from the staging buffer carries the batch's own bits 48:16, as in
+functional operation.
+
 Resets
 ------
 
@@ -497,7 +549,7 @@ cfg_rdata      out 32    0 when ``cfg_rvalid`` is low
 bist_start     in  1     one-cycle pulse
 bist_busy      out 1
 bist_done      out 1     level, until the next start or reset
-bist_idle      out 1     the slice holds nothing and nothing is pending
+bist_idle      out 1     the slice holds nothing (rules below)
 scan_mode      in  1
 scan_en        in  1
 scan_in        in  4
@@ -526,10 +578,35 @@ which a value is on the slice's pins:
   beats whose response was OKAY, and never together with ``disp_grant``.
 - A beat with ``fetch_rerr`` set is dropped by the slice.
 - ``cfg_valid`` in cycle *n* is answered on ``cfg_rvalid`` in cycle
-  *n* + 3, for reads and writes alike (a write answers with zero data).
-  The top sends a process-ID table access only in a cycle in which
-  ``sub_valid`` is low for every slice, and the slice makes the table
-  access in the admission slot that ``sub_valid`` would have used.
+  *n* + 3, for reads and writes alike. A write answers with zero data,
+  whatever the register holds. The top sends a process-ID table access
+  only in a cycle in which ``sub_valid`` is low for every slice, and the
+  slice makes the table access in the admission slot that ``sub_valid``
+  would have used.
+- ``bist_start`` in cycle *s* starts a run. ``bist_busy`` is high and
+  ``bist_done`` low in cycles *s* + 3 to *s* + 645, and ``bist_done`` is
+  high from cycle *s* + 646. The run takes these 646 cycles whether it
+  finds faults or not, and ``BIST_STATUS`` and ``BIST_ADDR`` hold its
+  final results once ``bist_done`` is high. It leaves the slice's
+  settings, descriptors and batches cleared, as a reset does. The top
+  sends ``bist_start`` only while ``bist_idle`` is high.
+- ``bist_idle`` is low in the cycle after each cycle in which the slice
+  holds a descriptor. A write is held from the cycle of its accepted
+  answer to the cycle in which it leaves on ``disp_valid``, or in the
+  cycle of its answer alone when it misses the process-ID table. A batch
+  is held from the cycle of its accepted answer to the cycle of its
+  ``done_grant``. Outside a reset, ``bist_idle`` is high from the third
+  cycle after the last cycle in which the slice held a descriptor or
+  ``sub_valid`` was high.
 - The slice's local reset is ``core_rst_n`` re-timed by two registers.
-  The top keeps ``sub_valid``, ``cfg_valid`` and every grant low for
-  three cycles after its reset ends.
+  When ``core_rst_n`` is low in cycles *t* to *u* - 1, the outputs
+  ``resp_valid``, ``resp_accept``, ``fetch_valid``, ``done_valid``,
+  ``disp_push``, ``disp_valid``, ``cfg_rvalid``, ``cfg_rdata``,
+  ``bist_busy``, ``bist_done`` and ``bist_idle`` are low in cycles
+  *t* + 3 to *u* + 2, and ``bist_idle`` is high in cycle *u* + 3. The
+  reset clears every setting, descriptor and batch.
+- The top holds ``core_rst_n`` low for at least seven consecutive cycles,
+  because its own port is held low for eight and passes a two-stage
+  synchroniser. It keeps ``sub_valid``, ``cfg_valid`` and every grant low
+  in reset and in cycles *u* to *u* + 2, so the first access comes in
+  cycle *u* + 3 at the earliest.
