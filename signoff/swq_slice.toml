@@ -38,6 +38,16 @@ name = "fakeram7_64x28"
 model = ["tb/models/swq_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 lib = { slow = "build/macro_views/fakeram7_64x28.lib", typical = "build/macro_views/fakeram7_64x28.lib", fast = "build/macro_views/fakeram7_64x28.lib" }
 
+# SLICE BENCH
+# The slice at its own ports, for the rules of the interface that the top
+# bench cannot see: write answers, outputs in reset, the BIST run length and
+# the idle status.
+[[extra_bench]]
+top = "swq_slice_tb"
+files = ["tb/models/swq_fault_pkg.sv", "tb/swq_ref_pkg.sv", "tb/swq_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=config", "+test=reset", "+test=bist", "+test=idle"]
+
 # PORT BUDGETS
 # The slice's budgets follow from the top floorplan. Each registered port
 # meets a top register across the spine, which takes 70% of the cycle; the

@@ -10,6 +10,10 @@ package swq_ref_pkg;
   localparam logic [31:0] TOP_ID = 32'h5357_0001;
   localparam logic [7:0] OP_BATCH = 8'h01;
 
+  // Slice BIST run, counted from the cycle of bist_start at the slice's pins
+  localparam int BIST_BUSY_DELAY = 3;
+  localparam int BIST_RUN_CYCLES = 646;
+
   localparam logic [7:0] ST_SUCCESS = 8'h01;
   localparam logic [7:0] ST_MISS = 8'h02;
   localparam logic [7:0] ST_READ_ERROR = 8'h03;
