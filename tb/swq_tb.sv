@@ -1721,13 +1721,12 @@ module swq_tb;
   // the core reset bypasses its synchroniser. No ring access is made in this
   // mode, since the stop then runs on core_clk.
   //
-  // The process-ID table takes the configuration bus data as its write data,
-  // and that bus holds the last ring access. Each round therefore ends its
-  // set-up with a ring write of a chosen word (to ID, which ignores it), and
-  // every slice looks up one valid entry with a process ID that the entry's
-  // image of that word hits. The second round takes the complement of the
-  // word and of the entry numbers, so that each bit of the image is seen at
-  // both values.
+  // The process-ID table's write data is then the data of the last ring
+  // request. Each round therefore ends its set-up with a ring write of a
+  // chosen word (to ID, which ignores it), and every slice looks up one
+  // valid entry with a process ID that the entry's image of that word hits.
+  // The second round takes the complement of the word and of the entry
+  // numbers, so that each bit of the image is seen at both values.
   task automatic test_scan();
     logic [27:0] table_word;
     logic [5:0] entry[8];
@@ -1749,10 +1748,6 @@ module swq_tb;
       reg_write(16'h0000, {4'd0, table_word});
 
       set_engines(READY_NEVER, READY_NEVER);
-      cycles(10);
-      @(negedge core_clk);
-      scan_mode = 1'b1;
-      model.scan_images = 1;
       cycles(10);
       scan_capture_round(pasid);
       if (round == 1) scan_reset_bypass();
@@ -1780,13 +1775,13 @@ module swq_tb;
   endtask
 
   // One batch and 80 plain writes in every slice, all read back as images.
-  // The batch is the first write of its slice since the store emptied, so it
-  // takes slot 0 of bank 0, and that port is idle at address 0 when its
-  // image is read: the batch unit gets the descriptor whole. With the engines
-  // stalled, a few of its lines go out as they arrive and the rest wait in
-  // the staging buffer, which keeps the slice from reading its store. The
-  // plain writes then go to the slices in turn, so that each table lookup
-  // finds its port idle, and each store holds all 80 (bank 0 and part of
+  // The batches are taken and read from the store in functional mode, since
+  // which slot a descriptor takes is not part of the interface. With the
+  // engines stalled, a few lines of each batch go out as they arrive and the
+  // rest wait in the staging buffer, which keeps the slice from reading its
+  // store. Scan mode starts once every line has returned. The plain writes
+  // then go to the slices in turn, so that each table lookup finds its port
+  // idle in the next cycle, and each store holds all 80 (bank 0 and part of
   // bank 1) before it reads one. Every read is thus an image of the slice's
   // last write, or of its batch's last line.
   task automatic scan_capture_round(logic [19:0] pasid[8]);
@@ -1811,6 +1806,10 @@ module swq_tb;
     if (!all_back) fail("capture case not reached: the lines of the eight batches did not all return");
     cycles(50);
 
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    model.scan_images = 1;
+    cycles(10);
     for (int k = 0; k < 80; k++)
       for (int s = 0; s < 8; s++) void'(send_plain(8 * s + k % 7, pasid[s], EXP_ACCEPT));
     wait_taken_all();
