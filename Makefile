@@ -42,6 +42,8 @@ include tools/gls.mk
 include tools/targets.mk
 include tools/flat.mk
 include signoff.mk
+include tests/proofs/proofs.mk
+include tools/mutant_proofs.mk
 
 # TESTBENCH
 # Lock, design, bench and mutant checks of both levels.

@@ -1,0 +1,1 @@
+227s/read_valid <= 1'b0;/read_valid <= 1'b1;/
