@@ -117,6 +117,8 @@ include tools/flat.mk
 include tools/xor_hold.mk
 include handoff.mk
 include signoff.mk
+include tests/proofs/proofs.mk
+include tools/mutant_proofs.mk
 
 # TESTBENCH
 # Lock, design, bench and mutant checks of both levels.
