@@ -3,6 +3,24 @@ source $::env(FLOW_DIR)/swq_top/settings.tcl
 
 load_stage 5_place slow_fast
 set_dont_use $::env(DONT_USE)
+
+# PORT BUFFERS
+# Kept from the repairs from here on. In run 31 the setup repair after the
+# tree took out the buffer of ring_rst_n, which left the port driving the
+# reset mux and a delay cell directly.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "PORT BUFFERS $kept kept from the repairs"
 bar_slvt
 
 # CLOCK TREE
