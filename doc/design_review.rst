@@ -259,3 +259,99 @@ Model checks
      - high
      - Numbered tags taken at edge 0 (S1).
      - message model
+
+Closure findings
+----------------
+
+After the first full pass, the records, scripts and pictures were read
+again against the requirements. Each finding that held is below. A
+finding is closed where a run or a test is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The slice's short side kept a 2 um halo above the stacked banks,
+       against the die edge, where it keeps no cell away from anything.
+       The outline of 196.128 x 98.01 um held the cells at 51.8%.
+     - medium
+     - Banks and staging pair stand against the north edge with only the
+       halo that faces the core. The outline is 191.808 x 95.85 um.
+     - layout run 30 (55.4% routed); slice sign-off run 32
+   * - F2
+     - ``NUM_BATCHES`` 16 was chosen on a count that left the placement
+       out. Run 25 counted 222,071 placed cells at all levels with 16,
+       and the planned 32 comes nearer 226,000.
+     - medium
+     - ``NUM_BATCHES`` is 32. The completion table and tag pool grow by
+       3,239 cells.
+     - runs/09_closure.rst (both counts); top sign-off run 33
+   * - F3
+     - The top was drawn for the old slice width.
+     - medium
+     - Columns at 191.808 um with 6.05 um channels, spine 140.13 um,
+       caps of 40 and 30 um. The outline is 855.792 x 331.83 um, and the
+       bumps and M8 and M9 grid follow it.
+     - layout run 31; top sign-off run 33
+   * - F4
+     - A note said that the FF Liberty has no A to Y arcs on XOR2x1,
+       XOR2x2 and XNOR2x2, which would leave hold through them untimed
+       at the fast corner.
+     - low
+     - The note was wrong. The FF files hold arcs with a when condition
+       and a plain non-unate arc for each input. Timed one corner at a
+       time, as sign-off does, every XOR and XNOR instance of both
+       levels has a hold path in shift and capture. In func and bist,
+       483 XOR2x2 and 57 XNOR2x2 of the slice are held off by
+       ``scan_mode`` at the SRAM bypass mux, and all of them are timed
+       once that constant is lifted. With both corners loaded, as in
+       the flow's repair, the timer passes by the FF file's plain arc,
+       which the SS cell lacks, and keeps the conditional arcs.
+     - ``make xor-hold`` on layout run 31, with its bad case (a library
+       without the XOR2x2 arcs)
+   * - F5
+     - Six mutants survived: four at the slice, whose ports the top's
+       bench cannot reach, and two in the top's control draw.
+     - medium
+     - A bench at the slice's own ports (``swq_slice_tb``) checks the
+       port rules that the interface now states: write answers, outputs
+       in reset, the BIST run length and the idle status. At the top,
+       ``swq_cmpl_table.sv:151`` is proved equal to the design at the
+       table's ports by the equivalence tool. ``swq_store_ctrl.sv:226``
+       stays open: its proof was undecided after 2,186 s.
+     - ``make mutant-proofs`` (one proof passes, one undecided); slice
+       sign-off run 35 (mutants); runs/09_closure.rst
+   * - F6
+     - The scan-capture run relied on details that the interface did not
+       state (the SRAM image, the slot a batch takes), and the TAP run
+       stopped ``ring_clk`` in the middle of a ring request.
+     - low
+     - The interface's scan test section states the SRAM bypass image
+       bit by bit, the process-ID table's and the staging buffer's write
+       data in capture, and the reset bypass. Its memory BIST section
+       states that BIST through the TAP needs only ``core_clk`` and
+       ``tap_tck``, and what becomes of a ring request caught by a
+       stopped ring clock. The scan-capture run no longer depends on the
+       store slot that a batch takes.
+     - ``scan_capture`` and ``tap`` runs of ``swq_tb``
+   * - F7
+     - The specification planned the top at 18,000 cells; it holds
+       44,273.
+     - low
+     - The specification gives the size as synthesised, with its
+       registers by unit and the cost of a tag.
+     - the specification, Design levels
+   * - F8
+     - No report gave ``core_clk`` insertion delay and skew over the
+       whole hierarchy.
+     - low
+     - Flat timing reports insertion and skew of the top's and slices'
+       registers together, in every mode at SS and FF, and fails on a
+       register clock pin without an arrival.
+     - ``make flat-timing`` on layout run 31, with its bad case
