@@ -19,6 +19,11 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 06    top, run 23, chains and ECO margin       final       +28.7        0          +9.9       4,263       (none)    75,669
 07    slice, runs 22 and 24                    signoff     +24.8        0          +7.4       (none)      0         30,831
 08    top, run 25, first whole run             signoff     +22.1        0          +7.5       (none)      0         75,669
+09    slice at 191.808 x 95.85 um, run 30      final       +40.1        0          +8.8       (none)      0         30,773
+09    slice, run 32, whole run                 signoff     +44.7        0          +7.4       (none)      0         30,773
+09    top at NUM_BATCHES 32, run 31            final       +47.4        0          +10.6      (none)      0         (see 09)
+09    top, run 34, port buffers kept           final       +44.2        0          +10.1      (none)      0         (see 09)
+09    flat timing of run 34                    flat        +41.7        0          +8.8       (none)      (none)    (none)
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -34,3 +39,6 @@ Records:
 - ``06_top_signoff.rst``: the top's whole sign-off runs, the ECO stage and flat timing
 - ``07_slice_signoff.rst``: the slice's whole sign-off runs
 - ``08_top_signoff.rst``: the top's first whole sign-off run, and the bench after it
+- ``09_closure.rst``: the outlines at their goals, the size parameter, the top's
+  port buffers, flat timing with clock insertion, hold through XOR cells, and the
+  mutants
