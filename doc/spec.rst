@@ -11,28 +11,29 @@ port. The processor carries four of these engines in its uncore.
 
 The kit is ASAP7. The core clock runs at 850 MHz (1.176 ns) at the SS
 corner (0.63 V, 100 C) with 5% on-chip variation. The ports, formats,
-register map and outcomes are specified in the interface document; this
-document gives the structure, pipelines, clocking, floorplan, power and
-test architecture behind them.
+register map and outcomes are specified in *Interface of the shared
+work-queue submission engine*.
 
 Design levels
 -------------
 
 ========== ========== ====================== ============ =====================
-level      module     instances              planned      macros
-                                             cells
+level      module     instances              cells        macros
 ========== ========== ====================== ============ =====================
 partition  swq_slice  u_slice_0 to u_slice_7 26,000 each  4 x fakeram7_64x256
-                                                          (store), 2 x
+                                             planned      (store), 2 x
                                                           fakeram7_64x256
                                                           (staging), 1 x
                                                           fakeram7_64x28
                                                           (process-ID table)
-top        swq_top    one                    44,300       the eight slices
+top        swq_top    one                    44,273       the eight slices
+                                             synthesised
 ========== ========== ====================== ============ =====================
 
-The plan gave the top 18,000 cells. Synthesis gives 44,273 at
-``NUM_BATCHES`` 32, of them 13,740 registers, held mostly by these units:
+The plan gave the top 18,000 cells. The synthesis of layout run 31 gives
+44,273 at ``NUM_BATCHES`` 32. Most of its registers are held by the units
+below. No run record keeps these register counts (13,740 in all), so they
+are estimates.
 
 ======================================== ========= ==========================
 unit                                     registers what they hold
@@ -52,7 +53,8 @@ ingress and write port                   829       the ingress register and
 
 The dispatch and read lanes and the AND-OR reduction of the slices'
 outputs add combinational cells without registers. Each completion tag
-costs about 200 cells (41,034 at 16 and 44,273 at 32).
+costs about 200 cells (41,034 at 16 and 44,273 at 32, in the synthesis of
+layout runs 23 and 31).
 
 The slice is hardened once and placed eight times. Its ports are sized for
 64 completion tags, so the hardened slice does not change with the top's
@@ -252,9 +254,9 @@ constraints. In scan modes the ring and TAP registers take ``core_clk``
 through test clock muxes.
 
 The SRAM macros need 50 ps of hold on every input. Their clock pins are
-fed ahead of their launching registers, by about 50 ps measured at the
-fast corner, so that the 1,620 macro inputs of each slice need no hold
-buffers.
+fed ahead of their launching registers, by about 50 ps at the fast corner
+(49.9 ps in layout run 30), so that the 1,620 macro inputs of each slice
+need no hold buffers.
 
 Resets
 ------
@@ -271,8 +273,8 @@ The response delay line of the top is not reset. It keeps running through
 a core reset, because ``ing_ready`` is low in reset and its valid bits
 flush themselves within three cycles, and every write still in it is
 answered retry. The mesh thus gets an answer for every write that it
-holds a credit for. Each reset alone is specified in the interface
-document.
+holds a credit for. Each reset alone is specified in *Interface of the
+shared work-queue submission engine*, section Resets.
 
 Modes
 -----
@@ -326,9 +328,10 @@ two 64x256 macros (93.744 um with the gap between the halves) and one
 2 um halo, since the banks stand against the north edge, where a halo
 would keep no cell away from anything. The first outline, 196.128 x
 98.01 um, kept halos at both ends of the stack and held the cells at
-51.8%. Edges snap to the 0.27 um row height and to 0.144 um, the common
-pitch of M3 and M5, so the pins line up with the top's tracks. The macros
-stand on the 48 nm M4 pitch, so their pins meet the tracks.
+51.8% (routed, sign-off run 22). Edges snap to the 0.27 um row height and
+to 0.144 um, the common pitch of M3 and M5, so the pins line up with the
+top's tracks. The macros stand on the 48 nm M4 pitch, so their pins meet
+the tracks.
 
 Bank 0 is stacked at the west end with its pins facing east, bank 1 at
 the east end facing west, and the staging pair back to back in the middle
@@ -352,12 +355,12 @@ are separated by plain channels of 6.05 um. An east cap 30 um wide holds the
 dispatch arbiter and output queues, with the engine pins on the east edge.
 The spine between the rows is 140 um high. The plan sized it at 110 um
 for about 2,500 horizontal wires (two 512-bit broadcasts, two dispatch
-lanes, and the fetch, done and configuration lanes); the first global
-route counted about 3,000 at its busiest cut against 2,820 M4 and M6
-tracks in 110 um, so it grew. Long spine nets go on M4 and M6
-with low-Vt repeaters, since an 800 um crossing does not fit one cycle at
-SS on M2 or with RVT repeaters. ``core_clk`` enters on the south edge
-through the middle channel.
+lanes, and the fetch, done and configuration lanes). With the lanes
+chained, the routing runs up to layout run 12 still counted about 3,000
+at its busiest cut against 2,820 M4 and M6 tracks in 110 um, so it grew.
+Long spine nets go on M4 and M6 with low-Vt repeaters, since an 800 um
+crossing does not fit one cycle at SS on M2 or with RVT repeaters.
+``core_clk`` enters on the south edge through the middle channel.
 
 Layers and power
 ----------------
@@ -380,21 +383,24 @@ Size parameter
 
 ``NUM_BATCHES`` sets the completion tags and the order FIFO. It is chosen
 within 16 to 64 to come nearest 226,000 placed cells at all levels, as
-sign-off counts them. At 16, run 25 counted 222,071. At 32, the planned
-value, the top synthesises 3,239 cells more, and ``NUM_BATCHES`` is 32.
-The counts are in the run records.
+sign-off counts them. At 16, sign-off run 25 counted 222,071. At 32, the
+planned value, the top synthesises 3,239 cells more (layout runs 23 and
+31), and ``NUM_BATCHES`` is 32. The counts are in *Closure at the outline
+goals*, section Size parameter.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit bb5d575, with ``NUM_BATCHES`` 16. The last
-changes before it came from the first whole sign-off runs of the top: the
-configuration read lane gained a register in each column (setup on the
-lane from slice 3 into the west cap), and both scan-mode reset bypasses
-became kit cells (synthesis had written the core's as a gate with a
-consensus term that carried the raw reset past its synchroniser). A later
-change to ``rtl/`` needs a reason from a sign-off or run report, a review
-finding or a failing test, named in its commit.
+changes before it came from the top's routing and its first whole
+sign-off runs. The configuration read lane gained a register in each
+column, because the lane from slice 3 into the west cap missed setup by
+19.3 ps in layout run 12. Both scan-mode reset bypasses became kit cells,
+because the crossings check of sign-off run 16 found that synthesis had
+written the core's as a gate with a consensus term, which carried the raw
+reset past its synchroniser. A later change to ``rtl/`` needs a reason
+from a sign-off or run report, a review finding or a failing test, named
+in its commit.
 
 After the freeze, ``NUM_BATCHES`` went from 16 to 32 (commit af0bdd2),
 since 16 left the design further from its planned size, and the outlines
