@@ -401,13 +401,14 @@ others   BYPASS        1       as BYPASS
 
 MBIST_RESULT, shifted out bit 0 first:
 
-=============== ============================================================
-bits            contents
-=============== ============================================================
-7:0             run done, one bit a slice
-8 + 7k + 5 : 8+7k first failing address of macro k = 7s + m (slice s, macro m)
-8 + 7k + 6      macro k failed
-=============== ============================================================
+==================== =========================================================
+bits                 contents
+==================== =========================================================
+7:0                  run done, bit *s* for slice *s*
+8 + 7k + 5 : 8 + 7k  first failing address of macro *k* = 7 *s* + *m* (slice
+                     *s*, macro *m*)
+8 + 7k + 6           macro *k* failed
+==================== =========================================================
 
 Memory BIST
 -----------
@@ -507,54 +508,54 @@ registered at the slice's edge, except ``disp_grant`` and
 Inputs from the top are driven by top registers, so a value on a slice
 input is seen by the slice's input register at the next edge.
 
-============== === ===== =================================================
-port           dir width description
-============== === ===== =================================================
-core_clk       in  1
-core_rst_n     in  1     synchronised core reset from the top
-sub_valid      in  1     a write for this slice
-sub_desc       in  512
-sub_pasid      in  20
-sub_wq         in  3     queue in the slice
-sub_tag        in  6     completion tag of a batch
-resp_valid     out 1     answer, two cycles after ``sub_valid``
-resp_accept    out 1
-fetch_valid    out 1     a burst read request is held
-fetch_addr     out 48
-fetch_len      out 6     beats minus one
-fetch_grant    in  1     the top takes the request
-fetch_rvalid   in  1     a read beat for this slice
-fetch_rdata    in  512
-fetch_rerr     in  1     the beat's response was not OKAY
-done_valid     out 1     a batch done record is held
-done_tag       out 6
-done_status    out 8
-done_count     out 7
-done_grant     in  1     the top takes the record
-disp_push      out 1     one more descriptor entered the output queue
-disp_grant     in  1     load the output queue's head into the output register
-disp_grant_beat in 1     load the beat in the input register into the output register
-disp_valid     out 1     the output register holds a granted descriptor
-disp_desc      out 512
-disp_pasid     out 20
-disp_priv      out 1
-disp_ctx       out 12
-disp_wq        out 3
-cfg_valid      in  1     configuration access for this slice
-cfg_write      in  1
-cfg_addr       in  12    offset
-cfg_wdata      in  32
-cfg_rvalid     out 1     three cycles after ``cfg_valid``
-cfg_rdata      out 32    0 when ``cfg_rvalid`` is low
-bist_start     in  1     one-cycle pulse
-bist_busy      out 1
-bist_done      out 1     level, until the next start or reset
-bist_idle      out 1     the slice holds nothing (rules below)
-scan_mode      in  1
-scan_en        in  1
-scan_in        in  4
-scan_out       out 4
-============== === ===== =================================================
+=============== === ===== =================================================
+port            dir width description
+=============== === ===== =================================================
+core_clk        in  1
+core_rst_n      in  1     synchronised core reset from the top
+sub_valid       in  1     a write for this slice
+sub_desc        in  512
+sub_pasid       in  20
+sub_wq          in  3     queue in the slice
+sub_tag         in  6     completion tag of a batch
+resp_valid      out 1     answer, two cycles after ``sub_valid``
+resp_accept     out 1
+fetch_valid     out 1     a burst read request is held
+fetch_addr      out 48
+fetch_len       out 6     beats minus one
+fetch_grant     in  1     the top takes the request
+fetch_rvalid    in  1     a read beat for this slice
+fetch_rdata     in  512
+fetch_rerr      in  1     the beat's response was not OKAY
+done_valid      out 1     a batch done record is held
+done_tag        out 6
+done_status     out 8
+done_count      out 7
+done_grant      in  1     the top takes the record
+disp_push       out 1     one more descriptor entered the output queue
+disp_grant      in  1     load the output queue's head into the output register
+disp_grant_beat in  1     load the beat in the input register into the output register
+disp_valid      out 1     the output register holds a granted descriptor
+disp_desc       out 512
+disp_pasid      out 20
+disp_priv       out 1
+disp_ctx        out 12
+disp_wq         out 3
+cfg_valid       in  1     configuration access for this slice
+cfg_write       in  1
+cfg_addr        in  12    offset
+cfg_wdata       in  32
+cfg_rvalid      out 1     three cycles after ``cfg_valid``
+cfg_rdata       out 32    0 when ``cfg_rvalid`` is low
+bist_start      in  1     one-cycle pulse
+bist_busy       out 1
+bist_done       out 1     level, until the next start or reset
+bist_idle       out 1     the slice holds nothing (rules below)
+scan_mode       in  1
+scan_en         in  1
+scan_in         in  4
+scan_out        out 4
+=============== === ===== =================================================
 
 Slice timing rules, which the top keeps. A cycle here is the cycle in
 which a value is on the slice's pins:
