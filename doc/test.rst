@@ -7,9 +7,9 @@ full mux scan on ``core_clk``, a scan-mode bypass around each of the 56
 SRAM macros, and a memory BIST controller in every slice that is started
 and read through an IEEE 1149.1 TAP. These notes are for the team that
 tests the macro in the uncore. Ports, registers and the TAP instructions
-are specified in the interface specification (*Interface of the shared
-work-queue submission engine*), and the test architecture in the
-specification (*Shared work-queue submission engine*, section Test).
+are specified in *Interface of the shared work-queue submission engine*,
+and the test architecture in *Shared work-queue submission engine*,
+section Test.
 
 No ATPG pattern set is part of this release, and no fault coverage has
 been computed. Patterns are to be generated from the final netlists of
@@ -51,13 +51,13 @@ Resets in scan mode
 ~~~~~~~~~~~~~~~~~~~
 
 The registers of the core and the ring stop that have a reset take it
-synchronously, since no scan flop of the kit has an asynchronous one. In scan mode
-``core_rst_n`` and ``ring_rst_n`` reach these registers through the reset
-muxes without their synchronisers, so each acts as an ordinary data input
-of the capture clock. A reset taken low acts on the next rising edge of
-``core_clk`` with ``scan_en`` low, and has no effect on the chains during
-shift. Each slice still re-times the core reset by two registers of its
-own, which are on the chains.
+synchronously, since no scan flop of the kit has an asynchronous one. In
+scan mode ``core_rst_n`` and ``ring_rst_n`` reach these registers through
+the reset muxes without their synchronisers, so each acts as an ordinary
+data input of the capture clock. A reset taken low acts on the next
+rising edge of ``core_clk`` with ``scan_en`` low, and has no effect on the
+chains during shift. Each slice still re-times the core reset by two
+registers of its own, which are on the chains.
 
 The six registers of the TAP controller that take ``tap_trst_n``
 asynchronously (its four state bits, the BIST request and ``tap_tdo``)
@@ -72,10 +72,10 @@ SRAM bypass
 In ``scan_mode`` each SRAM wrapper (``swq_sram_64x256``,
 ``swq_sram_64x28``) puts an XOR-compacted image of the macro's address,
 enables and write data onto its read data, through one mux level at the
-macro output (specification, section Test). The logic on both sides of
-the 56 macros is thus observable and controllable in capture. The
-interface specification (section Scan test) states the image bit by bit
-and what each macro's write-data input holds in capture with BIST idle.
+macro output. The logic on both sides of the 56 macros is thus observable
+and controllable in capture. *Interface of the shared work-queue
+submission engine*, section Scan test, states the image bit by bit and
+what each macro's write-data input holds in capture with BIST idle.
 ATPG reads the same image from the final netlists.
 
 The macros themselves are still clocked and enabled by the logic around
@@ -88,21 +88,21 @@ Timing of shift and capture
 In shift and capture every port of the top has 40% of the 10 ns period
 outside the macro (4.0 ns in and out), counted from the mean arrival of
 ``core_clk`` at the port registers, with inputs driven by a
-BUFx4_ASAP7_75t_R and outputs loaded with 10 fF. The slice's sign-off
-timing check and the flat timing of the top with eight slice netlists
-cover both modes at SS and FF:
+BUFx4_ASAP7_75t_R and outputs loaded with 10 fF. Both modes were timed
+at SS and FF by the slice's sign-off run 32 and by the flat timing of the
+top with eight slice netlists:
 
-============================================ =========== ===========
-level and run                                setup, SS   hold, FF
-============================================ =========== ===========
-``swq_slice``, sign-off run 32 (layout 30)   +830.8 ps   +7.4 ps
-``swq_top`` flat, layout run 34              +629.5 ps   +8.8 ps
-============================================ =========== ===========
+================================================ =========== ===========
+level and run                                    setup, SS   hold, FF
+================================================ =========== ===========
+``swq_slice``, sign-off run 32 (layout run 30)   +830.8 ps   +7.4 ps
+``swq_top``, flat timing of layout run 34        +629.5 ps   +8.8 ps
+================================================ =========== ===========
 
 Shift and capture read the same in both. The slice's worst setup end is
 ``scan_out[1]``, the top's ``tap_tdo``. The worst hold at a top port is
-``ring_in_data[39]`` to the ring stop at FF, +9.5 ps (layout run 34). The
-kit has extraction rules at the nominal RC only, so the SS and FF
+``ring_in_data[39]`` to the ring stop at FF, +9.5 ps (layout run 34).
+The kit has extraction rules at the nominal RC only, so the SS and FF
 figures use the typical parasitics.
 
 Chains
@@ -169,7 +169,8 @@ kinds:
   wherever it changes between ``core_clk``, ``ring_clk`` and ``tap_tck``
   registers. In scan mode the ring and TAP registers take ``core_clk``
   through the test clock muxes, about 75 ps after the core registers
-  (run 13, before hold repair in the test modes, not measured since).
+  (sign-off run 13, before hold repair in the test modes, not measured
+  since).
   Layout run 31 has 39 such latches on chains 1 to 15.
 
 No chain ends on a latch. The generator takes a register's clock from
@@ -213,11 +214,12 @@ read 0 and write 1 downwards, read 1 and write 0 downwards, and read 0.
 That is 10 x 64 = 640 operations, one a core cycle, on every macro in
 parallel. At the slice's ports a run started by ``bist_start`` in cycle
 *s* has ``bist_done`` high from cycle *s* + 646, whether it finds faults
-or not (interface, section Slice ports). A whole run through the TAP
-takes longer, because it first waits for the engine to drain and
-afterwards reads every slice's results over the configuration bus. On
-the netlists of layout run 34 with an empty engine, ``ing_ready`` rose
-1,308 core cycles after the TAP entered Run-Test/Idle.
+or not (*Interface of the shared work-queue submission engine*, section
+Slice ports). A whole run through the TAP takes longer, because it first
+waits for the engine to drain and afterwards reads every slice's results
+over the configuration bus. In the gate-level TAP and BIST run on the
+netlists of layout run 34, with an empty engine, ``ing_ready`` rose 1,308
+core cycles after the TAP entered Run-Test/Idle.
 
 The first failing address of a macro is the address of the first read,
 in March order, that returned a wrong bit. For stuck bits that is the
@@ -232,8 +234,8 @@ Running BIST through the TAP
 The TAP has a 4-bit instruction register, which captures 4'b0001.
 Test-Logic-Reset selects IDCODE. TMS and TDI are sampled on the rising
 edge of ``tap_tck`` and ``tap_tdo`` changes on its falling edge, at up to
-50 MHz. The instructions are those of the interface specification
-(section Test access port):
+50 MHz. The instructions are those of *Interface of the shared
+work-queue submission engine*, section Test access port:
 
 ======== ============= ======= ===============================================
 code     instruction   length  data register
@@ -263,8 +265,8 @@ A run goes as follows:
    with this instruction. It starts once for each entry, so a second run
    needs the TAP to leave Run-Test/Idle and come back.
 #. Wait for the run to end. With nothing held in the engine we allow
-   2,000 core cycles (1,308 were measured on the netlists of layout
-   run 34).
+   2,000 core cycles (the gate-level TAP and BIST run on layout run 34
+   took 1,308).
 #. Shift 4'b1001 (MBIST_RESULT) into the instruction register, then shift
    400 bits out of the data register. Bits 7:0 are all ones once the run
    has ended. Until then the register captures all zeros, so it can be
@@ -272,10 +274,11 @@ A run goes as follows:
 
 The run and the result reads need only ``core_clk`` and ``tap_tck``. After
 the resets of step 1, ``ring_clk`` may stop at any time, even with a ring
-request in the stop's crossing (interface, section Memory BIST).
+request in the stop's crossing (*Interface of the shared work-queue
+submission engine*, section Memory BIST).
 
-MBIST_RESULT, shifted out bit 0 first (interface, section Test access
-port):
+MBIST_RESULT, shifted out bit 0 first (*Interface of the shared
+work-queue submission engine*, section Test access port):
 
 ==================== =========================================================
 bits                 contents
@@ -291,14 +294,15 @@ after a core reset. The interface does not state this, and should.
 
 The same results can be read over the register ring, from each slice's
 ``BIST_STATUS`` and ``BIST_ADDR[m]`` registers, and the top's ``STATUS``
-shows a run in progress and a run done (interface, section Register map).
+shows a run in progress and a run done (*Interface of the shared
+work-queue submission engine*, section Register map).
 
 What the engine does during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface specification (sections Memory BIST, Submission and answer,
-Register ring and Resets) states the following, which the test program
-must allow for:
+*Interface of the shared work-queue submission engine* states the
+following in its sections Memory BIST, Submission and answer, Register
+ring and Resets, and the test program must allow for it:
 
 - ``ing_ready`` falls after MBIST_START and stays low until the run has
   ended. Every write taken before it fell is answered as usual.
@@ -319,17 +323,19 @@ must allow for:
 From the RTL, ``ing_ready`` falls within five core cycles of the
 ``tap_tck`` edge that enters Run-Test/Idle (a two-stage synchroniser, the
 start edge and the ready register). The interface gives no bound, and the
-testbench holds it to 200 cycles.
+bench run ``+test=mbist`` holds it to 200 cycles.
 
 Gate-level runs
 ---------------
 
 The routed netlists of layout run 34 (the top) and layout run 30 (the
-slice) were simulated as below, and the top's RTL once in four states.
-Every one of these runs is without delays: the cells are the kit's
-models at zero delay and the SRAMs take the project's behavioural models. They show connectivity and function,
-not timing. Timing in shift and capture is covered by the timing checks
-in those modes (above), and BIST at speed by the same checks in the mode
+slice) were simulated as below, and the top's RTL at ``NUM_BATCHES`` 32
+once in four states. Every one of these runs is without delays: the
+cells are the kit's models at zero delay and the SRAMs take the
+project's behavioural models. They show connectivity and function, not
+timing. Timing in shift and capture comes from the runs in the section
+above (sign-off run 32 of the slice and the flat timing of layout run
+34), and timing of BIST at speed from the same runs in the mode
 ``bist``.
 
 .. list-table::
@@ -341,7 +347,8 @@ in those modes (above), and BIST at speed by the same checks in the mode
      - what it shows
      - result
    * - ``make scan-shift-top``
-     - the top and eight copies of the slice, routed
+     - the top of layout run 34 and eight copies of the slice of layout
+       run 30
      - The chain trace follows every chain through the netlist from
        ``scan_in`` to ``scan_out``, each element taking the output of the
        one before it, with a latch at every change of clock. Then a marked
@@ -351,11 +358,12 @@ in those modes (above), and BIST at speed by the same checks in the mode
        no unknown bit.
      - pass: 16 chains of 3,701 to 3,705 flops, 3,857 shifts
    * - ``make scan-shift-slice``
-     - the slice alone, routed
+     - the slice of layout run 30 alone
      - The same for the slice's four chains.
      - pass: 4 chains of 1,422 flops, 1,574 shifts
    * - ``make gls-tap-bist``
-     - the top and eight copies of the slice, routed
+     - the top of layout run 34 and eight copies of the slice of layout
+       run 30
      - IDCODE after Test-Logic-Reset and by instruction, the captured
        instruction 0001, BYPASS (40 bits delayed by one clock), and a BIST
        run started by MBIST_START, after which MBIST_RESULT shows all eight
@@ -379,8 +387,9 @@ in those modes (above), and BIST at speed by the same checks in the mode
      - pass from three random starts and from all ones (the gatesim
        check passed 24 of 24 items at each level)
 
-Each of these checks has a bad case that must make it fail with its own
-message. All four failed as required on the same netlists and RTL:
+Each of the project's own checks above has a bad case that must make it
+fail with its own message. All four cases failed as required on the same
+netlists and RTL:
 
 =============================== ==================================================
 case                            result
