@@ -141,8 +141,9 @@ swq_protocol    3,523,037  23,112,804    128 s   no error, all covers hit
 swq_admission   820,555    11,114,975    126 s   no error, all covers hit
 =============== ========== ============= ======= ============================
 
-Times are with two threads and include the liveness pass. About half of each
-run is that pass.
+The figures are those of ``make model`` on the models of commit 4b85d5e,
+which have not changed since. Times are with two threads and include the
+liveness pass. About half of each run is that pass.
 
 Finding: the forwarded read can be a read that waits
 ----------------------------------------------------
@@ -178,11 +179,11 @@ still to be written.
 Fix: the forward takes the read after the wait decision. The wait depends
 only on registers (a write is pending, and which banks have a free slot) and
 on the scheduler's choice, never on this cycle's admission, so there is no
-loop, and it adds about two gate levels ahead of the compare. The interface
-specification (Submission and answer) already says that a write sees the
-count less the descriptors read out of the store, and a read that waits has
-read nothing. The model
-above has the fix, and passes.
+loop, and it adds about two gate levels ahead of the compare. *Interface of
+the shared work-queue submission engine*, section Submission and answer,
+already says that a write sees the count less the descriptors read out of
+the store, and a read that waits has read nothing. The model above has the
+fix, and passes.
 
 Decisions made for the models
 -----------------------------
@@ -218,8 +219,9 @@ Known faults
 
 Each fault is a value of the model's ``MUTANT`` constant, and
 ``make model-faults`` requires its check to fire. The last column is the
-length of the shortest trace, found with one thread. The liveness trace of
-protocol fault 3 ends in a loop and has no shortest length.
+length of the shortest trace, from ``make model-faults`` with one thread
+on the same models. The liveness trace of protocol fault 3 ends in a loop
+and has no shortest length.
 
 ============ ======================================== ============================= ======
 model, fault change                                   check that fires              steps
@@ -249,45 +251,84 @@ which belongs to no batch.
 Directed tests from the counterexamples
 ---------------------------------------
 
-Each trace becomes a testbench test at full size.
+Nine of the traces are repeated at full size by runs of the top's
+testbench ``swq_tb``. Where the bench sets a case up differently from the
+trace, the setup below is the bench's.
 
-=========================== ============================================== ==============================
-test                        setup                                          expected
-=========================== ============================================== ==============================
-read wait at the limit      engines stalled, one bank full and a few       WQ_OCC never above the limit,
-                            descriptors in the other, a queue at its       STORE_USED never above 128,
-                            limit whose head is in the other bank, then a  every descriptor out once, in
-                            write to another queue and, next cycle, a      order
-                            write to the full queue as the engines are
-                            released, then again with the store at 127
-back-to-back at the limit   writes every cycle to one empty queue,         exactly the limit accepted
-                            engines stalled
-store full                  two empty queues whose limits add to more      exactly 128 accepted
-                            than 128, writes every cycle, engines stalled
-no bank conflict            the read-wait test with a write every cycle    slice assertion: no bank has a
-                                                                           read and a write in one cycle
-read and append             two back-to-back writes to an empty queue,     both dispatched, in order
-                            engines ready
-two batches in one slice    two batches back to back in one queue, and     the second starts after the
-                            batches at the heads of two queues             first's done record is
-                                                                           granted, both records written
-missed plain descriptor     engines stalled, queue at limit minus 1, a     the write one cycle after the
-                            plain write that misses, then writes to the    miss is retried, the next
-                            queue every cycle                              accepted
-younger batch done first    a 64-line batch on slice 0, then a batch that  the second record waits for
-                            misses on slice 1                              the first
-retried batch ahead         a batch to a disabled queue, then at once a    the second record carries its
-                            batch to another slice                         own address, process ID and
-                                                                           queue, CMPL_FREE returns to
-                                                                           NUM_BATCHES
-retry storm                 batches to a full or disabled queue for many   CMPL_FREE returns to
-                            cycles                                         NUM_BATCHES when idle
-disable with a batch        disable a queue that holds a batch and plain   all dispatched, the record
-                            descriptors                                    written
-done before answer          a batch that misses to an idle slice           top assertion: no done record
-                                                                           for a tag waiting for its
-                                                                           answer
-=========================== ============================================== ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - case
+     - setup
+     - expected
+     - bench run
+   * - read wait at the limit
+     - engines stalled, 128 slots held in one slice, one descriptor let
+       go and the store filled to 128 again, then the engines released
+       with a write every cycle while the store stays nearly full
+     - ``STORE_USED`` at 127 and 128 where the bench reads it, every
+       descriptor out once and in order
+     - ``+test=admission``
+   * - back-to-back at the limit
+     - writes every cycle to one empty queue of limit 5, engines stalled
+     - exactly the limit accepted
+     - ``+test=admission``
+   * - store full
+     - eight empty queues of limit 128 in one slice, 200 writes, engines
+       stalled
+     - exactly 128 accepted, no write accepted after the first retry
+     - ``+test=admission``
+   * - no bank conflict
+     - the read-wait case with a write every cycle
+     - no bank has a read and a write in one cycle
+     - none
+   * - read and append
+     - three writes two cycles apart to each empty queue of a slice, so
+       that the second is linked in the cycle in which the first is read
+     - all dispatched, in order
+     - ``+test=admission``
+   * - two batches in one slice
+     - two batches at the heads of two queues of one slice, plain
+       descriptors beside them, and later six batches in one queue
+     - one batch fetched at a time in the slice, every record written
+     - ``+test=batch``
+   * - missed plain descriptor
+     - engines stalled, queue at limit minus 1, a plain write that misses,
+       then writes to the queue every cycle
+     - the write one cycle after the miss is retried, the next accepted
+     - none
+   * - younger batch done first
+     - a 32-line batch on slice 0 whose reads return 400 cycles late,
+       then a 4-line batch on slice 1
+     - the second record waits for the first
+     - ``+test=completion``
+   * - retried batch ahead
+     - a batch to a full queue, retried, then at once batches to other
+       slices
+     - each later record carries its own address, process ID and queue,
+       and every tag is free again when the run is idle
+     - ``+test=completion``
+   * - retry storm
+     - 200 batches to a queue of limit 0 while a long batch runs
+       elsewhere
+     - every tag is free again when the run is idle
+     - ``+test=completion``
+   * - disable with a batch
+     - a queue disabled while it holds a batch, engines stalled
+     - the batch fetched and dispatched, its record written
+     - ``+test=completion``
+   * - done before answer
+     - a batch that misses to an idle slice
+     - no done record for a tag waiting for its answer
+     - none
+
+The read-wait case of ``+test=admission`` does not force the trace's
+cycle, in which a write to a queue at its limit meets a read of that
+queue that waits. Neither the slice nor the top has an assertion for the
+bank conflict or for a done record ahead of its answer, and no test puts
+a write one cycle behind a plain miss at its queue's limit. These three
+cases rest on the models alone.
 
 Running
 -------
