@@ -12,7 +12,9 @@ models found two more faults.
 
 Each finding below is a fault shown by a failing case, with its severity
 and its fix, or the reason for none. The last column names the testbench
-run (``+test=NAME`` of ``swq_tb``), model or layout run that covers it.
+run (``+test=NAME`` of ``swq_tb``), protocol model (``make model``), layout
+run or sign-off run that covers it, and says where that run covers only
+part of it.
 
 First review
 ------------
@@ -34,8 +36,9 @@ First review
      - A store write always wins its bank. When its only free slot is in
        the bank being read, the scheduler's read waits one cycle.
        Admission counts reserved slots.
-     - ``admission`` (fill to 127 and 128 with engines stalled, then a
-       write every cycle while reads stay in one bank); pipeline model
+     - ``admission`` (128 slots held with the engines stalled, one
+       descriptor let go and 128 again, then a write every cycle while
+       the store stays nearly full); admission model
    * - R2
      - Lines returned back to back filled the two-entry output queue
        before the first grant and went through the single-ported staging
@@ -54,7 +57,7 @@ First review
      - high
      - A queue whose head is a batch is eligible only while the batch
        unit is free.
-     - ``batch`` (two batches in one slice); pipeline model
+     - ``batch`` (two batches in one slice); admission model
    * - R4
      - A retry storm on a full queue filled the completion table with
        cancelled entries; a disabled queue's batch was never done. Every
@@ -63,8 +66,8 @@ First review
      - Entries are allocated only on accept (now by tag, see S1).
        Disabling a queue stops admission and still dispatches what it
        holds.
-     - ``completion`` (retry storm, disabled queue with a batch); message
-       model
+     - ``completion`` (retry storm, disabled queue with a batch);
+       protocol model
    * - R5
      - A core reset alone lost the W beat of an accepted AW, and stale
        read beats were taken as the next batch's lines.
@@ -78,9 +81,11 @@ First review
      - high
      - Macro power for IR is the requirement's figure alone, from a view
        with no internal power; shares 0.6% slice and 1.8% top.
-     - slice: sign-off ir and power (run 22, record 07: 23.7 mW, 0.46%
-       against 0.6%); top: sign-off ir with the bumps as sources (run 25,
-       record 08: 1.67% on VSS and 1.22% on VDD against 1.8%)
+     - slice: sign-off ir and power, sign-off run 22 (23.7 mW, 0.46%
+       against 0.6%) and sign-off run 32 on the current outline (23.71 mW,
+       0.41%); top: sign-off ir with the bumps as sources, sign-off run 25
+       on layout run 23 (1.67% on VSS and 1.22% on VDD against 1.8%). No
+       IR figure of the top's current outline is recorded.
    * - R7
      - MBIST_START during traffic let BIST own the macros while writes
        were accepted, and left the lists pointing at zeroed slots.
@@ -101,7 +106,8 @@ First review
        side data for 128 slots needed 4,224 flops.
      - medium
      - Outline about 196 x 98 um; side data in the descriptor header.
-     - first placed slice, utilisation by the floorplan check (record 02)
+     - the slice's first placement at commit b055fa8, utilisation by the
+       floorplan check (*First placement of both levels*, section Slice)
    * - R10
      - TDO launched on the falling edge and captured on the next rising
        edge left nothing inside a 10 ns budget.
@@ -109,8 +115,8 @@ First review
      - The TAP is embedded and its TDO is captured on the network's
        falling edge; the budget counts against the falling edge.
      - the top's sign-off slack check, whose endpoints include
-       ``tap_tdo``, passed in every mode at every corner (run 21,
-       record 06)
+       ``tap_tdo``, passed in every mode at every corner in sign-off runs
+       21 and 25 (layouts of runs 21 and 23)
    * - R11
      - A spare spine register made the grant loop longer than a
        four-entry queue covers, and popping on the registered ready
@@ -125,13 +131,16 @@ First review
      - medium
      - Each top chain ends in top registers near its ``scan_out`` pin.
      - the top's sign-off slack check in the functional modes, whose
-       endpoints include ``scan_out``, passed (run 21, record 06)
+       endpoints include ``scan_out``, passed in sign-off runs 21 and 25
+       (layouts of runs 21 and 23)
    * - L1
      - The slice has 1,620 macro inputs, not 1,584.
      - low
      - Count corrected; the clock advance covers all of them.
-     - slice clock tree: macro clock advance 37.7 to 60.7 ps at FF, hold
-       +7.4 ps at FF in sign-off (record 03)
+     - slice clock tree: macro clock advance 37.7 to 60.7 ps at FF and
+       hold +7.4 ps at FF in the slice's first sign-off run (*First
+       sign-off run of the slice*); SRAM clock lead 49.9 ps at FF in
+       layout run 30 and hold +7.4 ps at FF in sign-off run 32
    * - L2
      - Slice origins off the 0.144 um and 0.27 um grids miss the top's
        tracks.
@@ -160,13 +169,17 @@ First review
      - The macro clock advance must be measured where it is smallest.
      - low
      - Measured at the fast corner.
-     - slice clock tree: macro clock advance 37.7 to 60.7 ps at FF, hold
-       +7.4 ps at FF in sign-off (record 03)
+     - slice clock tree: macro clock advance 37.7 to 60.7 ps at FF and
+       hold +7.4 ps at FF in the slice's first sign-off run (*First
+       sign-off run of the slice*); SRAM clock lead 49.9 ps at FF in
+       layout run 30 and hold +7.4 ps at FF in sign-off run 32
    * - L7
      - Gated registers need timing in shift.
      - low
      - The flow's constraints leave ``scan_en`` free.
-     - flow constraints (mode ``flow``)
+     - the shift mode of the slice's sign-off run 32 and of the flat
+       timing of layout run 34, both passing; the flow's constraints
+       (mode ``flow``) leave ``scan_en`` free for hold repair
 
 Second review
 -------------
@@ -189,7 +202,7 @@ Second review
      - At edge 0 a batch takes a numbered tag from a free list and carries
        it to the slice. Accept pushes the tag into an order FIFO, retry
        frees it, and done records mark their tag.
-     - ``completion``; message model
+     - ``completion``; protocol model
    * - S2
      - A batch's array in memory holds another process's ID, privilege 1
        and a chosen context, and the engine ran line 0 with them.
@@ -246,19 +259,19 @@ Model checks
        waits when the pending write's only free slot is in its bank. A
        write was accepted against a read that never happened, and the
        queue and the store were over-committed (eight cycles in the
-       pipeline model).
+       admission model).
      - high
      - The forward uses the read actually issued, after the wait
        decision. In the RTL the wait is part of queue eligibility, so the
        issued read is the only one forwarded.
-     - pipeline model (fault 1 of ``make model-faults``); ``admission``
+     - admission model (fault 1 of ``make model-faults``); ``admission``
    * - M2
      - With a reservation count and entries allocated on accept, a
        retried batch shifted a later batch's predicted entry number (nine
-       steps in the message model).
+       steps in the protocol model).
      - high
      - Numbered tags taken at edge 0 (S1).
-     - message model
+     - protocol model (fault 4 of ``make model-faults``)
 
 Closure findings
 ----------------
@@ -291,14 +304,18 @@ finding is closed where a run or a test is named.
      - medium
      - ``NUM_BATCHES`` is 32. The completion table and tag pool grow by
        3,239 cells.
-     - runs/09_closure.rst (both counts); top sign-off run 33
+     - synthesis of layout runs 23 and 31 and the count of sign-off run
+       25 (*Closure at the outline goals*, section Size parameter). The
+       count at all levels at 32 is kept in no run record.
    * - F3
      - The top was drawn for the old slice width.
      - medium
      - Columns at 191.808 um with 6.05 um channels, spine 140.13 um,
        caps of 40 and 30 um. The outline is 855.792 x 331.83 um, and the
        bumps and M8 and M9 grid follow it.
-     - layout run 31; top sign-off run 33
+     - layout runs 31 and 34. Sign-off run 33 of layout run 31 failed
+       ``electrical`` on one port buffer, and layout run 34 has had no
+       whole sign-off run.
    * - F4
      - A note said that the FF Liberty has no A to Y arcs on XOR2x1,
        XOR2x2 and XNOR2x2, which would leave hold through them untimed
@@ -313,7 +330,7 @@ finding is closed where a run or a test is named.
        once that constant is lifted. With both corners loaded, as in
        the flow's repair, the timer passes by the FF file's plain arc,
        which the SS cell lacks, and keeps the conditional arcs.
-     - ``make xor-hold`` on layout run 31, with its bad case (a library
+     - ``make xor-hold`` on layout run 34, with its bad case (a library
        without the XOR2x2 arcs)
    * - F5
      - Six mutants survived: four at the slice, whose ports the top's
@@ -325,8 +342,10 @@ finding is closed where a run or a test is named.
        ``swq_cmpl_table.sv:151`` is proved equal to the design at the
        table's ports by the equivalence tool. ``swq_store_ctrl.sv:226``
        stays open: its proof was undecided after 2,186 s.
-     - ``make mutant-proofs`` (one proof passes, one undecided); slice
-       sign-off run 35 (mutants); runs/09_closure.rst
+     - ``make mutant-proofs`` (one proof passes, one undecided); the
+       slice's sign-off checks design, bench and mutants at commit
+       4d9bc6b (all 30 of 30, control 20 of 20), in *Closure at the
+       outline goals*, section Surviving mutants
    * - F6
      - The scan-capture run relied on details that the interface did not
        state (the SRAM image, the slot a batch takes), and the TAP run
@@ -339,14 +358,14 @@ finding is closed where a run or a test is named.
        ``tap_tck``, and what becomes of a ring request caught by a
        stopped ring clock. The scan-capture run no longer depends on the
        store slot that a batch takes.
-     - ``scan_capture`` and ``tap`` runs of ``swq_tb``
+     - ``scan`` and ``tap`` runs of ``swq_tb``
    * - F7
      - The specification planned the top at 18,000 cells; it holds
        44,273.
      - low
      - The specification gives the size as synthesised, with its
        registers by unit and the cost of a tag.
-     - the specification, Design levels
+     - *Shared work-queue submission engine*, section Design levels
    * - F8
      - No report gave ``core_clk`` insertion delay and skew over the
        whole hierarchy.
@@ -354,4 +373,5 @@ finding is closed where a run or a test is named.
      - Flat timing reports insertion and skew of the top's and slices'
        registers together, in every mode at SS and FF, and fails on a
        register clock pin without an arrival.
-     - ``make flat-timing`` on layout run 31, with its bad case
+     - flat timing of layout runs 31 and 34, with its bad case (``make
+       flat-clock-case``)
