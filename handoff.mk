@@ -3,9 +3,13 @@
 # abstract, timing views at SS, TT and FF, netlist, parasitics, the
 # constraints of every mode of its sign-off configuration, the scan chains,
 # and a manifest with the hash of each file, the commit and the run. The
-# top's folder also holds the slice's netlist and parasitics. RUN names the
-# layout run in the manifest.
+# top's folder also holds the slice's netlist and parasitics. SLICE_RUN and
+# TOP_RUN name each level's layout run in its manifest (RUN names both).
 RUN ?= unnamed
+SLICE_RUN ?= $(RUN)
+TOP_RUN ?= $(RUN)
+swq_slice_RUN = $(SLICE_RUN)
+swq_top_RUN = $(TOP_RUN)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SCRIPT := scripts/handoff.py
 HANDOFF_SDC_SCRIPT := flow/common/handoff_sdc.tcl
@@ -23,14 +27,14 @@ HANDOFF_MISSING = --missing '$(1)_SS.spef=not extracted: the kit has no max-RC e
 # names the generator, and tools/README.rst the tools.
 handoff-copy = sed '1{/generated-by/d}' $(1) > $(2)
 
-# The run's name as a file, rewritten only when it changes, so that naming
-# the run remakes the manifests.
-$(HANDOFF)/run: FORCE
+# Each run's name as a file, rewritten only when it changes, so that naming
+# the run remakes the manifest.
+$(HANDOFF)/%.run: FORCE
 	@mkdir -p $(@D)
-	@echo '$(RUN)' | cmp -s - $@ || echo '$(RUN)' > $@
+	@echo '$($*_RUN)' | cmp -s - $@ || echo '$($*_RUN)' > $@
 
 define handoff-rules
-$(HANDOFF)/$(1)/manifest.tsv: $(HANDOFF)/run $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).gds \
+$(HANDOFF)/$(1)/manifest.tsv: $(HANDOFF)/$(1).run $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).gds \
     $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
     $(BUILD)/$(1)/reports/scan_chains.tsv $$($(1)_MACRO_LIBS) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS) \
     $(foreach part,$($(1)_HANDOFF_PARTS),$(BUILD)/$(part)/final/$(part).def $(BUILD)/$(part)/final/$(part).spef) \
@@ -58,7 +62,7 @@ $(HANDOFF)/$(1)/manifest.tsv: $(HANDOFF)/run $(BUILD)/$(1)/final/$(1).def $(BUIL
 	$(foreach part,$($(1)_HANDOFF_PARTS) $(1),cp $(BUILD)/$(part)/final/$(part).spef $(HANDOFF)/$(1)/$(part)_TT.spef
 	)cp $(BUILD)/$(1)/reports/scan_chains.tsv $(HANDOFF)/$(1)/$(1).scan_chains.tsv
 
-	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF)/$(1) --level $(1) --run '$(RUN)' \
+	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF)/$(1) --level $(1) --run '$$($(1)_RUN)' \
 	    $(foreach part,$($(1)_HANDOFF_PARTS) $(1),$$(call HANDOFF_MISSING,$(part)))
 endef
 $(eval $(call handoff-rules,swq_slice))
@@ -95,7 +99,7 @@ handoff-check-case: $(HANDOFF)/swq_slice/manifest.tsv
 # with the layout run that made them. A run must be named.
 handoff-update: handoff-check-built
 	@if grep -q '^run	unnamed$$' $(HANDOFF)/swq_slice/manifest.tsv $(HANDOFF)/swq_top/manifest.tsv; then \
-	    echo "handoff-update: name the layout run, make handoff RUN=N"; exit 1; fi
+	    echo "handoff-update: name the layout runs, make handoff SLICE_RUN=N TOP_RUN=M"; exit 1; fi
 	@for level in swq_slice swq_top; do \
 	    rm -rf handoff/$$level; mkdir -p handoff/$$level; \
 	    awk -F'\t' '$$1 == "file" && $$5 == "committed" { print $$2 }' $(HANDOFF)/$$level/manifest.tsv | \
