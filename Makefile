@@ -39,7 +39,7 @@ bump-sources-case: $(BUILD)/swq_top/3_pdn.def scripts/bump_sources.py
 # SCAN CHAIN LIST
 # The chain list of both levels and the summary tables of the test document,
 # from the chain reports of a layout run. LAYOUT_RUN names that run, since
-# the files carry it.
+# the files carry it, and SLICE_LAYOUT_RUN the slice's where it is another.
 CHAIN_SLICE_REPORT ?= $(BUILD)/swq_slice/reports/scan_chains.tsv
 CHAIN_TOP_REPORT ?= $(BUILD)/swq_top/reports/scan_chains.tsv
 CHAIN_CASES := $(BUILD)/chain_list_cases
@@ -47,7 +47,7 @@ CHAIN_CASES := $(BUILD)/chain_list_cases
 chain-list:
 	@test -n "$(LAYOUT_RUN)" || { echo "chain-list: give LAYOUT_RUN, the run that wrote the reports"; exit 1; }
 	python3 scripts/chain_list.py --slice $(CHAIN_SLICE_REPORT) --top $(CHAIN_TOP_REPORT) --run $(LAYOUT_RUN) \
-	    --list doc/scan_chains.tsv --summary doc/scan_chains.inc
+	    $(if $(SLICE_LAYOUT_RUN),--slice-run $(SLICE_LAYOUT_RUN)) --list doc/scan_chains.tsv --summary doc/scan_chains.inc
 
 # A top report without chain 15, and a slice report with a line cut short.
 # Each must be refused with its own message.
