@@ -3,21 +3,21 @@ swq_slice,bench_accept_latency_max,4
 swq_slice,bench_batch_expand_permille,1000
 swq_slice,bench_batch_phase_end_ns,6712
 swq_slice,bench_batch_phase_start_ns,3883
-swq_slice,bench_cycles,8842
+swq_slice,bench_cycles,9069
 swq_slice,bench_dispatch_permille,2000
 swq_slice,bench_ingress_permille,1000
-swq_slice,cell_area_um2,4357.71
-swq_slice,core_area_um2,12237.4
-swq_slice,die_area_um2,19222.5
+swq_slice,cell_area_um2,4343.28
+swq_slice,core_area_um2,11554.4
+swq_slice,die_area_um2,18384.8
 swq_slice,excepted_endpoints,0
 swq_slice,exceptions,6
-swq_slice,hold_slack_ns,0.007429
+swq_slice,hold_slack_ns,0.001514
 swq_slice,period_ns,1.176
-swq_slice,power_mw,23.747
-swq_slice,setup_slack_ns,0.024797
+swq_slice,power_mw,23.7091
+swq_slice,setup_slack_ns,0.044716
 swq_slice,synth_cells,22744
 swq_slice,timed_endpoints,54612
-swq_slice,wire_length_um,462635
+swq_slice,wire_length_um,444684
 swq_top,bench_accept_latency_max,4
 swq_top,bench_batch_expand_permille,1000
 swq_top,bench_batch_phase_end_ns,6712
