@@ -142,3 +142,22 @@ after 35 minutes it had reached only placement, so it was stopped, with
 no figure recorded. Run 36 is then a whole run with ``--record`` at commit
 f623159, on ten cores with nothing else running, with the slice's passing
 report of run 37 beside it for the ``levels`` check.
+
+Mutant proof at the store controller's ports
+--------------------------------------------
+
+The proof of ``swq_store_ctrl.sv:226`` at the slice's ports stays
+undecided (*Closure at the outline goals*, section Surviving mutants). A
+smaller proof at the store controller's own ports was tried, with the
+same equivalence job and an environment that holds every reset low for
+two cycles or more. The tool found the two different in a few seconds::
+
+    the designs differ at read_valid in frame 12; suspect cell u_store_ctrl.read_valid$_DFF_P_
+
+``read_valid`` is an output of the controller. In the mutant it takes
+``pick_valid`` in the first cycle of a reset instead of 0, so it is high
+for one cycle inside any reset that starts while a queue holds an entry.
+In the slice it feeds the admission's store counts, the dispatch output
+and the batch unit, which take the same reset, so the difference cannot
+leave the reset there, and the proof has to be made at the slice's
+ports. That attempt was not kept, and the mutant stays open.
