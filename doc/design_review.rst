@@ -296,7 +296,7 @@ finding is closed where a run or a test is named.
      - medium
      - Banks and staging pair stand against the north edge with only the
        halo that faces the core. The outline is 191.808 x 95.85 um.
-     - layout run 30 (55.4% routed); slice sign-off run 32
+     - layout run 30 (55.4% routed); slice sign-off runs 32, 35 and 37
    * - F2
      - ``NUM_BATCHES`` 16 was chosen on a count that left the placement
        out. Run 25 counted 222,071 placed cells at all levels with 16,
@@ -313,9 +313,11 @@ finding is closed where a run or a test is named.
      - Columns at 191.808 um with 6.05 um channels, spine 140.13 um,
        caps of 40 and 30 um. The outline is 855.792 x 331.83 um, and the
        bumps and M8 and M9 grid follow it.
-     - layout runs 31 and 34. Sign-off run 33 of layout run 31 failed
-       ``electrical`` on one port buffer, and layout run 34 has had no
-       whole sign-off run.
+     - layout runs 31 and 34. Whole sign-off run 36 of layout run 34
+       passed the 19 checks that reported, ``electrical`` among them, and
+       has no verdict yet (*Release build and sign-off runs 35 to 37*).
+       Sign-off run 33 of layout run 31 had failed ``electrical`` on one
+       port buffer, which layout run 34 keeps.
    * - F4
      - A note said that the FF Liberty has no A to Y arcs on XOR2x1,
        XOR2x2 and XNOR2x2, which would leave hold through them untimed
@@ -342,7 +344,9 @@ finding is closed where a run or a test is named.
        ``swq_cmpl_table.sv:151`` is proved equal to the design at the
        table's ports by the equivalence tool. ``swq_store_ctrl.sv:226``
        stays open: its proof was undecided after 2,186 s.
-     - ``make mutant-proofs`` (one proof passes, one undecided); the
+     - ``make mutant-proofs`` (one proof passes, one undecided; a proof
+       at the store controller's ports cannot stand in, since the mutant
+       differs there while the controller is in reset); the
        slice's sign-off checks design, bench and mutants at commit
        4d9bc6b (all 30 of 30, control 20 of 20), in *Closure at the
        outline goals*, section Surviving mutants

@@ -24,6 +24,10 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 09    top at NUM_BATCHES 32, run 31            final       +47.4        0          +10.6      (none)      0         (see 09)
 09    top, run 34, port buffers kept           final       +44.2        0          +10.1      (none)      0         (see 09)
 09    flat timing of run 34                    flat        +41.7        0          +8.8       (none)      (none)    (none)
+10    both levels rebuilt from a clean clone   final       +44.2        0          +10.1      (none)      0         (see 10)
+10    slice, run 35, whole, record             signoff     +44.7        0          +1.5       (none)      0         30,773
+10    slice, run 37, release bars              signoff     +44.7        0          +1.5       (none)      0         30,773
+10    top, run 36, whole, unfinished           signoff     +51.0        0          +7.6       (none)      0         (not read)
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -42,3 +46,5 @@ Records:
 - ``09_closure.rst``: the outlines at their goals, the size parameter, the top's
   port buffers, flat timing with clock insertion, hold through XOR cells, and the
   mutants
+- ``10_release.rst``: the release build from a clean clone, the slice's sign-off
+  runs with the record and under the release bars, and the top's whole run 36
