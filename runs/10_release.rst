@@ -170,11 +170,13 @@ reported passed::
     PASS  slack        78 of 78 items passed, 8529 s
     PASS  corners      17 of 17 items passed, 8529 s
     PASS  power        5 of 5 items passed, 8987 s
+    PASS  exceptions   3 of 3 items passed, 14165 s
 
-Nineteen checks passed, with ``structure`` and ``design`` among them, and
+The last line came at 09:47, when the IR check was running; the
+session ended the run soon after. Nineteen checks passed, with ``structure`` and ``design`` among them, and
 ``electrical`` passed on the port buffers that sign-off run 33 had failed.
-Still running were the constraint checks (sdc, constrained, exceptions,
-clocks), whose timing sessions took 21 minutes each, one mode at a time,
+Still running at 09:10 were the constraint checks (sdc, constrained,
+exceptions, clocks), whose timing sessions took 21 minutes each, one mode at a time,
 then routing, IR drop, levels, goals and the record. The run's timing
 reports, read in its folder, give these worst paths:
 
