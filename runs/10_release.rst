@@ -173,7 +173,7 @@ reported passed::
     PASS  exceptions   3 of 3 items passed, 14165 s
 
 The last line came at 09:47, when the IR check was running; the
-session ended the run soon after. Nineteen checks passed, with ``structure`` and ``design`` among them, and
+session ended the run soon after. Twenty checks passed, with ``structure`` and ``design`` among them, and
 ``electrical`` passed on the port buffers that sign-off run 33 had failed.
 Still running at 09:10 were the constraint checks (sdc, constrained,
 exceptions, clocks), whose timing sessions took 21 minutes each, one mode at a time,
