@@ -299,25 +299,24 @@ finding is closed where a run or a test is named.
      - layout run 30 (55.4% routed); slice sign-off runs 32, 35 and 37
    * - F2
      - ``NUM_BATCHES`` 16 was chosen on a count that left the placement
-       out. Run 25 counted 222,071 placed cells at all levels with 16,
-       and the planned 32 comes nearer 226,000.
+       out. Run 25 counted 222,071 cells at all levels with 16, and the
+       planned 32 comes nearer 226,000.
      - medium
-     - ``NUM_BATCHES`` is 32. The completion table and tag pool grow by
-       3,239 cells.
-     - synthesis of layout runs 23 and 31 and the count of sign-off run
-       25 (*Closure at the outline goals*, section Size parameter). The
-       count at all levels at 32 is kept in no run record.
+     - ``NUM_BATCHES`` is 32. Sign-off counts 225,314 cells at all levels
+       at 32, against 222,071 at 16.
+     - the counts of sign-off runs 25 and 39 (*Sign-off runs 38 and 39*,
+       section Size parameter at 32)
    * - F3
      - The top was drawn for the old slice width.
      - medium
      - Columns at 191.808 um with 6.05 um channels, spine 140.13 um,
        caps of 40 and 30 um. The outline is 855.792 x 331.83 um, and the
        bumps and M8 and M9 grid follow it.
-     - layout runs 31 and 34. Whole sign-off run 36 of layout run 34
-       passed the 19 checks that reported, ``electrical`` among them, and
-       has no verdict yet (*Release build and sign-off runs 35 to 37*).
-       Sign-off run 33 of layout run 31 had failed ``electrical`` on one
-       port buffer, which layout run 34 keeps.
+     - layout runs 31 and 34; whole sign-off run 39 of layout run 34
+       ended in SIGNOFF PASS, with IR drop 1.59% on VDD and 1.25% on VSS
+       at the bumps (*Sign-off runs 38 and 39*). Sign-off run 33 of
+       layout run 31 had failed ``electrical`` on one port buffer, which
+       layout run 34 keeps.
    * - F4
      - A note said that the FF Liberty has no A to Y arcs on XOR2x1,
        XOR2x2 and XNOR2x2, which would leave hold through them untimed

@@ -382,11 +382,13 @@ Size parameter
 --------------
 
 ``NUM_BATCHES`` sets the completion tags and the order FIFO. It is chosen
-within 16 to 64 to come nearest 226,000 placed cells at all levels, as
-sign-off counts them. At 16, sign-off run 25 counted 222,071. At 32, the
-planned value, the top synthesises 3,239 cells more (layout runs 23 and
-31), and ``NUM_BATCHES`` is 32. The counts are in *Closure at the outline
-goals*, section Size parameter.
+within 16 to 64 to come nearest 226,000 cells at all levels, as
+sign-off counts them (its ``all_levels_cells``: eight times the slice's
+cells and the top's, buffers and ties aside). At 16, sign-off run 25
+counted 222,071, 3,929 short. At 32, the planned value, sign-off run 39
+counted 225,314 (eight slices of 22,688 and the top's 43,810), 686
+short, so ``NUM_BATCHES`` is 32. The counts are in *Sign-off runs 38 and
+39*, section Size parameter at 32.
 
 RTL freeze
 ----------

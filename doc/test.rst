@@ -374,8 +374,8 @@ above (sign-off run 32 of the slice and the flat timing of layout run
      - pass: none unknown in 500 core cycles
    * - sign-off, bench run ``mbist`` on the final netlist
      - slice: its final netlist (layout run 30) in place of slice 0,
-       sign-off runs 32, 35 and 37; top: its final netlist of layout run
-       34 with the slices from RTL, sign-off run 36
+       sign-off runs 32, 35, 37 and 38; top: its final netlist of layout
+       run 34 with the slices from RTL, sign-off runs 36 and 39
      - One stuck bit planted in each of the 56 macros and a second one in
        every third macro, then a stuck bit in the process-ID tables of
        slices 0 and 3. Each macro's fail flag and first failing address

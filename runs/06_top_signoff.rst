@@ -220,7 +220,7 @@ Not judged on run 23's layout either: drc, grid, power, ir, clocks, sdc,
 constrained, exceptions, macros, levels and record. The top's IR drop
 with the bumps as sources has not been judged by any run.
 Run 25, a whole run on this layout, judged all of them
-(``08_top_signoff.rst``).
+(*Whole sign-off run of the top*).
 
 Picture: ``runs/swq_top_routed.png`` (run 21 after detailed routing, before
 the ECO's 420 cells).

@@ -1,7 +1,7 @@
 Sign-off of the slice
 =====================
 
-The slice's layout is that of run 03 (``runs/03_slice_first_signoff.rst``);
+The slice's layout is that of run 03 (*First sign-off run of the slice*);
 the flow has not changed it since, and ``make layout`` leaves it in place.
 What changed is the bench (a scan-capture run and directed cases for the
 mutants that survived run 03), the fault package that plants the BIST

@@ -28,23 +28,28 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 10    slice, run 35, whole, record             signoff     +44.7        0          +1.5       (none)      0         30,773
 10    slice, run 37, release bars              signoff     +44.7        0          +1.5       (none)      0         30,773
 10    top, run 36, whole, unfinished           signoff     +51.0        0          +7.6       (none)      0         (not read)
+11    both levels rebuilt again, c19859a       final       +44.2        0          +10.1      (none)      0         (see 11)
+11    slice, run 38, release bars              signoff     +44.7        0          +1.5       (none)      0         30,773
+11    top, run 39, whole, record: PASS         signoff     +51.0        0          +8.4       (none)      0         80,050
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
 and synthesised cells at synthesis (slice / top).
 
-Records:
+Records, in the order of their numbers:
 
-- ``01_first_synthesis.rst``: cell counts, and the size parameter
-- ``02_first_placement.rst``: first placement of both levels, the top's repeaters
-- ``03_slice_first_signoff.rst``: the slice end to end, and its first sign-off run
-- ``04_top_route.rst``: the top's routing
-- ``05_gate_level.rst``: scan shift, TAP and BIST at gate level, four-state reset
-- ``06_top_signoff.rst``: the top's whole sign-off runs, the ECO stage and flat timing
-- ``07_slice_signoff.rst``: the slice's whole sign-off runs
-- ``08_top_signoff.rst``: the top's first whole sign-off run, and the bench after it
-- ``09_closure.rst``: the outlines at their goals, the size parameter, the top's
+- *First synthesis and the size parameter*: cell counts, and the size parameter
+- *First placement of both levels*: first placement of both levels, the top's repeaters
+- *First sign-off run of the slice*: the slice end to end, and its first sign-off run
+- *Routing of the top*: the top's routing
+- *Gate-level and four-state simulations*: scan shift, TAP and BIST at gate level, four-state reset
+- *Sign-off of the top*: the top's whole sign-off runs, the ECO stage and flat timing
+- *Sign-off of the slice*: the slice's whole sign-off runs
+- *Whole sign-off run of the top*: the top's first whole sign-off run, and the bench after it
+- *Closure at the outline goals*: the outlines at their goals, the size parameter, the top's
   port buffers, flat timing with clock insertion, hold through XOR cells, and the
   mutants
-- ``10_release.rst``: the release build from a clean clone, the slice's sign-off
+- *Release build and sign-off runs 35 to 37*: the release build from a clean clone, the slice's sign-off
   runs with the record and under the release bars, and the top's whole run 36
+- *Sign-off runs 38 and 39*: a rebuild from a clean clone, the slice under the
+  release bars, and the top's whole run 39 with the record
