@@ -2,8 +2,9 @@ Sign-off runs 38 and 39
 =======================
 
 This record covers a rebuild of both levels from a clean clone of commit
-c19859a, the slice's whole run 38 under the release bars, and the top's
-whole run 39 with ``--record``.
+c19859a, the slice's whole run 38 under the release bars, the top's
+whole run 39 with ``--record``, and the slice's run 40 under the release
+bars at the commit that holds both records.
 
 Rebuild from a clean clone
 --------------------------
@@ -167,6 +168,19 @@ is 686 short of 226,000. At 16, run 25 counted 222,071 by the same
 measure, 3,929 short, so 32 stays the value. *Whole sign-off run of the
 top* and *Closure at the outline goals* call that count placed cells; it
 is the size check's count of the synthesised cells.
+
+Slice under the release bars again, run 40
+------------------------------------------
+
+A whole run of the slice with ``--release`` at commit 112c790, which
+holds the records of both levels (eight cores, about 30 minutes, beside
+the project's CI), ended as run 38 did::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS swq_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the same figures and the same five survivors of the top's bench.
+The project's CI on a clean clone of the same commit passed its 12 steps.
 
 Proof of ``swq_store_ctrl.sv:226`` with a longer budget
 -------------------------------------------------------

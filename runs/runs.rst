@@ -31,6 +31,7 @@ run   what                                     stage       WNS (ps)     TNS (ps)
 11    both levels rebuilt again, c19859a       final       +44.2        0          +10.1      (none)      0         (see 11)
 11    slice, run 38, release bars              signoff     +44.7        0          +1.5       (none)      0         30,773
 11    top, run 39, whole, record: PASS         signoff     +51.0        0          +8.4       (none)      0         80,050
+11    slice, run 40, release bars, 112c790     signoff     +44.7        0          +1.5       (none)      0         30,773
 ===== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
