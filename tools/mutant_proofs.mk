@@ -4,6 +4,7 @@
 # certificate that the checker's Lean judge accepts. Only exit 0 passes, and
 # a case must end with exit 1 (not equivalent).
 PROOF_EQUIV_BUDGET_S ?= 2400
+PROOF_EQUIV_THREADS ?= 1
 
 # $(call mutant-proof-equiv,PROOF,SED SCRIPT,FOLDER,EXIT)
 define mutant-proof-equiv
@@ -15,7 +16,7 @@ define mutant-proof-equiv
     $(patsubst rtl/%,$(3)/rtl/%,$($(1)_FILES)) > $(3)/synth.log 2>&1 || { tail -n 20 $(3)/synth.log; exit 1; }
 @libraries=$$(printf "'%s', " $(STD_LIBS) $($(1)_LIBS)); \
     sed -e "s|@TOP@|$($(1)_TOP)|" -e "s|@LIBS@|$${libraries%, }|" -e "s|@RESET@|$($(1)_RESET)|" \
-        -e "s|@BUDGET@|$(PROOF_EQUIV_BUDGET_S)|" tools/mutant_proof_job.yaml > $(3)/job.yaml
+        -e "s|@BUDGET@|$(PROOF_EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(PROOF_EQUIV_THREADS)|" tools/mutant_proof_job.yaml > $(3)/job.yaml
 @cd -P $(3) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; }; \
     grep -h 'Verdict' eqcheck.out || tail -n 5 eqcheck.out; \
     echo "eqcheck exit $$status, expected $(4)"; test $$status -eq $(4)
