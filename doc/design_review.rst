@@ -84,8 +84,9 @@ First review
      - slice: sign-off ir and power, sign-off run 22 (23.7 mW, 0.46%
        against 0.6%) and sign-off run 32 on the current outline (23.71 mW,
        0.41%); top: sign-off ir with the bumps as sources, sign-off run 25
-       on layout run 23 (1.67% on VSS and 1.22% on VDD against 1.8%). No
-       IR figure of the top's current outline is recorded.
+       on layout run 23 (1.67% on VSS and 1.22% on VDD against 1.8%), and
+       sign-off run 39 on layout run 34, the delivered outline (1.59% on
+       VDD and 1.25% on VSS), in *Sign-off runs 38 and 39*.
    * - R7
      - MBIST_START during traffic let BIST own the macros while writes
        were accepted, and left the lists pointing at zeroed slots.
@@ -116,7 +117,8 @@ First review
        falling edge; the budget counts against the falling edge.
      - the top's sign-off slack check, whose endpoints include
        ``tap_tdo``, passed in every mode at every corner in sign-off runs
-       21 and 25 (layouts of runs 21 and 23)
+       21 and 25 (layouts of runs 21 and 23), and in sign-off run 39 on
+       the delivered layout run 34
    * - R11
      - A spare spine register made the grant loop longer than a
        four-entry queue covers, and popping on the registered ready
@@ -132,7 +134,8 @@ First review
      - Each top chain ends in top registers near its ``scan_out`` pin.
      - the top's sign-off slack check in the functional modes, whose
        endpoints include ``scan_out``, passed in sign-off runs 21 and 25
-       (layouts of runs 21 and 23)
+       (layouts of runs 21 and 23), and in sign-off run 39 on the
+       delivered layout run 34
    * - L1
      - The slice has 1,620 macro inputs, not 1,584.
      - low
@@ -264,7 +267,10 @@ Model checks
      - The forward uses the read actually issued, after the wait
        decision. In the RTL the wait is part of queue eligibility, so the
        issued read is the only one forwarded.
-     - admission model (fault 1 of ``make model-faults``); ``admission``
+     - admission model (fault 1 of ``make model-faults``); the bench run
+       ``admission`` does not force the trace's cycle, so the case rests
+       on the model (*Protocol model checks*, section Directed tests from
+       the counterexamples)
    * - M2
      - With a reservation count and entries allocated on accept, a
        retried batch shifted a later batch's predicted entry number (nine
@@ -276,8 +282,9 @@ Model checks
 Closure findings
 ----------------
 
-After the first full pass, the records, scripts and pictures were read
-again against the requirements. Each finding that held is below. A
+The findings below were raised after the first full pass, from the
+records, scripts and pictures of that pass. Each finding that held is
+below. A
 finding is closed where a run or a test is named.
 
 .. list-table::
@@ -335,7 +342,9 @@ finding is closed where a run or a test is named.
        without the XOR2x2 arcs)
    * - F5
      - Six mutants survived: four at the slice, whose ports the top's
-       bench cannot reach, and two in the top's control draw.
+       bench cannot reach, and two in the top's control draw. The later
+       draw of sign-off run 38 (*Sign-off runs 38 and 39*) names a fifth at the slice,
+       ``swq_disp_out.sv:199``, which the slice's bench catches too.
      - medium
      - A bench at the slice's own ports (``swq_slice_tb``) checks the
        port rules that the interface now states: write answers, outputs

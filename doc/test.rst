@@ -101,7 +101,8 @@ level and run                                    setup, SS   hold, FF
 
 Shift and capture read the same in both. The slice's worst setup end is
 ``scan_out[1]``, the top's ``tap_tdo``. The worst hold at a top port is
-``ring_in_data[39]`` to the ring stop at FF, +9.5 ps (layout run 34).
+``ring_in_data[39]`` to the ring stop at FF, +9.5 ps (flat timing of
+layout run 34, *Closure at the outline goals*, section Flat timing).
 The kit has extraction rules at the nominal RC only, so the SS and FF
 figures use the typical parasitics.
 
@@ -173,7 +174,7 @@ kinds:
 
 No chain ends on a latch. The generator takes a register's clock from
 its unit (``u_ctrl.u_ring_stop`` and ``u_ctrl.u_ring_rst_sync`` on
-``ring_clk``, ``u_ctrl.u_tap`` on ``tap_tck``). The list of layout run 31
+``ring_clk``, ``u_ctrl.u_tap`` on ``tap_tck``). The list of layout run 34
 holds 165 registers on ``ring_clk`` and 411 on ``tap_tck``. Flat timing of
 layout run 34 finds 582 more top registers on ``core_clk`` in shift than
 in func (13,754 against 13,172), which are 165 ring and 417 TAP
@@ -262,7 +263,7 @@ A run goes as follows:
    Run-Test/Idle. The run starts when the controller enters Run-Test/Idle
    with this instruction. It starts once for each entry, so a second run
    needs the TAP to leave Run-Test/Idle and come back.
-#. Wait for the run to end. With nothing held in the engine we allow
+#. Wait for the run to end. With nothing held in the engine, allow
    2,000 core cycles (the gate-level TAP and BIST run on layout run 34
    took 1,308).
 #. Shift 4'b1001 (MBIST_RESULT) into the instruction register, then shift
@@ -328,7 +329,9 @@ Gate-level runs
 
 The routed netlists of layout run 34 (the top) and layout run 30 (the
 slice) were simulated as below, and the top's RTL at ``NUM_BATCHES`` 32
-once in four states. Every one of these runs is without delays: the
+once in four states, by ``make signoff`` on the release build from a clean
+clone (*Release build and sign-off runs 35 to 37*, section Rebuild from a
+clean clone), whose figures are given here. Every one of these runs is without delays: the
 cells are the kit's models at zero delay and the SRAMs take the
 project's behavioural models. They show connectivity and function, not
 timing. Timing in shift and capture comes from the runs in the section
@@ -383,7 +386,8 @@ above (sign-off run 32 of the slice and the flat timing of layout run
        ``BIST_ADDR``. Also BIST under traffic and with a transfer held
        back, which must hold the run back.
      - pass from three random starts and from all ones (the gatesim
-       check passed 24 of 24 items at each level)
+       check passed 24 of 24 items at each level: slice run 38, top run
+       39, *Sign-off runs 38 and 39*)
 
 Each of the project's own checks above has a bad case that must make it
 fail with its own message. All four cases failed as required on the same

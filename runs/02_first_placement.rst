@@ -24,13 +24,13 @@ functional period. Those ports carry no data in the functional modes, and
 the slice's own budgets now give them 20% there and 40% in shift and
 capture. Two RTL paths were then shortened while it was cheap:
 
-========================================== ================ ==============
-path                                       before (placed)  after (placed)
-========================================== ================ ==============
+=========================================== ================ =================
+path                                        before (placed)  after (placed)
+=========================================== ================ =================
 raw ``fetch_rvalid`` into the staging count -105 ps (gplace) +222 ps
 queue pick into the queue length counters   +83 ps, 25 cells +345 ps, 12 cells
 slice functional WNS                        +78.6 ps         +84.6 ps
-========================================== ================ ==============
+=========================================== ================ =================
 
 Top
 ---
@@ -54,7 +54,7 @@ step                                                WNS (ps)  cells    buffers +
 =================================================== ========= ======== ============== ======
 first placement                                     -119.8    99,290   64,800         18.0%
 regions for the caps, kept through placement        -2906     101,142  65,459         15.7%
-regions released after global placement            +66.3     99,497   66,424         28.9%
+regions released after global placement             +66.3     99,497   66,424         28.9%
 planned repeater stations on the spine nets         -138.8    67,156   33,926         16.8%
 a first station where each driver meets the spine   +48.5     73,459   41,074         11.0%
 =================================================== ========= ======== ============== ======

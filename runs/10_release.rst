@@ -107,7 +107,9 @@ mutants, all and control       30 of 30 and 20 of 20 with the slice's
 lines and branches covered     99.6% and 99.1%
 ============================== ============================================
 
-The figures are those of run 32 on the same layout. Commit f623159
+The timing, IR drop, power and area figures are those of run 32 on the
+same layout; run 32 caught 28 of 30 and 17 of 20 mutants, by the top's
+bench alone. Commit f623159
 holds them in ``runs/signoff.csv``.
 
 Slice under the release bars, run 37
@@ -125,9 +127,11 @@ below)::
     SIGNOFF PASS swq_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
 A release counts only the design's own bench, so the slice's mutants are
-judged by the top's bench alone (28 of 30 and 17 of 20, within the bars),
-and the three survivors above are the ones that the slice's own bench
-catches (*Closure at the outline goals*, section Surviving mutants). Every
+judged by the top's bench alone (28 of 30 and 17 of 20, within the bars).
+The run leaves five survivors; the excerpt above was cut to three, and
+*Sign-off runs 38 and 39*, section Slice under the release bars, run 38,
+quotes all five from the same draw. The slice's own bench catches all of
+them (*Closure at the outline goals*, section Surviving mutants). Every
 figure lies within 2% of the record.
 
 Top, run 36
@@ -143,9 +147,9 @@ no figure recorded. Run 36 is then a whole run with ``--record`` at commit
 f623159, on ten cores with nothing else running, with the slice's passing
 report of run 37 beside it for the ``levels`` check.
 
-Run 36 started at 05:51 and had not ended when this record was written
-(09:10), so it has no verdict and recorded nothing. Every check that had
-reported passed::
+Run 36 started at 05:51 and was stopped at about 09:50, during its IR
+check, so it has no verdict and recorded nothing. Every check that had
+reported by then passed::
 
     PASS  rebuilt      9 of 9 items passed, 11 s
     PASS  size         2 of 2 items passed, 153 s
@@ -172,12 +176,12 @@ reported passed::
     PASS  power        5 of 5 items passed, 8987 s
     PASS  exceptions   3 of 3 items passed, 14165 s
 
-The last line came at 09:47, when the IR check was running; the
-session ended the run soon after. Twenty checks passed, with ``structure`` and ``design`` among them, and
-``electrical`` passed on the port buffers that sign-off run 33 had failed.
-Still running at 09:10 were the constraint checks (sdc, constrained,
-exceptions, clocks), whose timing sessions took 21 minutes each, one mode at a time,
-then routing, IR drop, levels, goals and the record. The run's timing
+The last line came at 09:47, when the IR check was running, and the run
+was stopped soon after. These twenty checks passed, and ``electrical``
+passed on the port buffers that sign-off run 33 had failed. Not reported
+were the constraint checks ``sdc``, ``constrained`` and ``clocks``, whose
+timing sessions took about 21 minutes each, one mode at a time, then
+routing, IR drop, levels, goals and the record. The run's timing
 reports, read in its folder, give these worst paths:
 
 =================== ============= ==================================================
@@ -191,9 +195,8 @@ setup, shift, SS    +707.5 ps     ``scan_lockup_15_414`` to the ring stop
 
 A whole run of the top therefore takes well over the 199 minutes of run
 25: after three hours and a quarter the audits of one mode at a time were
-still going. The next whole run has to start at the beginning of a
-working session with the machine to itself, and the run under the release
-bars after it.
+still going. The next whole run needs about four and a half hours with
+the machine to itself, and the run under the release bars as long again.
 
 Mutant proof at the store controller's ports
 --------------------------------------------
@@ -202,9 +205,8 @@ The proof of ``swq_store_ctrl.sv:226`` at the slice's ports stays
 undecided (*Closure at the outline goals*, section Surviving mutants). A
 smaller proof at the store controller's own ports was tried, with the
 same equivalence job and an environment that holds every reset low for
-two cycles or more. The tool found the two different in a few seconds::
-
-    the designs differ at read_valid in frame 12; suspect cell u_store_ctrl.read_valid$_DFF_P_
+two cycles or more. The equivalence check found the two different within
+a few seconds, at the register ``read_valid`` in cycle 12 of its trace.
 
 ``read_valid`` is an output of the controller. In the mutant it takes
 ``pick_valid`` in the first cycle of a reset instead of 0, so it is high

@@ -68,9 +68,9 @@ A release counts the design's own bench alone, which for the slice is the
 top's bench: 28 of 30 mutants and 17 of 20 of the control draw caught,
 within the bars of 85% and 70%. The run names five survivors. The excerpt
 of run 37 in *Release build and sign-off runs 35 to 37* shows three of
-them; the same draw at the same design files also left
-``swq_mbist.sv:111`` and ``swq_disp_out.sv:199``, since the counts of the
-two runs are equal. With the slice's own bench, whole run 35 caught all
+them. Run 37's full list was not kept; it drew the same mutants from the
+same design files and caught as many, so it very likely left the same
+five, but that was not read. With the slice's own bench, whole run 35 caught all
 30 and all 20.
 
 Top, run 39
@@ -147,8 +147,10 @@ cells at all levels            225,314 (sign-off's count, buffers and
 timed endpoints                149,936
 DRC                            0 on 585 of 2,924 windows; 428,266 markers
                                in the 16 rules that stock blocks break
-mutants, all and control       30 of 30; 18 of 20, with two others proved
-                               equivalent
+mutants, all and control       30 of 30; 18 of 20 (of the two
+                               survivors, ``swq_cmpl_table.sv:151`` is
+                               proved equal and ``swq_store_ctrl.sv:226``
+                               is undecided)
 lines and branches covered     1,325 of 1,337 and 581 of 590
 ============================== ============================================
 
