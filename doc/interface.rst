@@ -410,10 +410,19 @@ bits                 contents
 8 + 7k + 6           macro *k* failed
 ==================== =========================================================
 
+The first failing address of a macro is the address of the first read,
+in March C- order, that returned a wrong bit; a macro that passed reports
+address 0. MBIST_RESULT captures all zeros until the results of a run
+have been gathered, and again after a core reset, so bits 7:0 can be
+polled for all ones.
+
 Memory BIST
 -----------
 
-MBIST_START holds ``ing_ready`` low, then waits until every slice holds
+MBIST_START holds ``ing_ready`` low, from at most 200 core cycles after
+the ``tap_tck`` edge that enters Run-Test/Idle with that instruction
+(five in this design: a two-stage synchroniser, the start edge and the
+ready register), then waits until every slice holds
 no descriptor and has no batch, fetch or done record pending, every
 completion record has been written and answered, and both engine output
 queues are empty. It then starts March C- on all 56 macros at once.

@@ -30,25 +30,29 @@ top        swq_top    one                    44,273       the eight slices
                                              synthesised
 ========== ========== ====================== ============ =====================
 
-The plan gave the top 18,000 cells. The synthesis of layout run 31 gives
-44,273 at ``NUM_BATCHES`` 32. Most of its registers are held by the units
-below. No run record keeps these register counts (13,740 in all), so they
-are estimates.
+The plan gave the top 18,000 cells. The synthesis of layout runs 31 and
+34 gives 44,273 at ``NUM_BATCHES`` 32, and sign-off's own synthesis in
+sign-off run 39 gives 44,265. The synthesised netlist of layout run 34
+holds 13,754 registers in the top; the counts below are its register
+cells grouped by the unit that their instance names start with.
 
 ======================================== ========= ==========================
 unit                                     registers what they hold
 ======================================== ========= ==========================
-engine output queues (two)               6,252     five entries of 518 bits
+dispatch, two engine output queues       6,436     five entries of 518 bits
                                                    and the port register each
 completion table and tag pool            3,383     about 102 a tag, with the
                                                    order and free FIFOs
 fetch port                               1,673     the read data register and
                                                    its two broadcast delay
                                                    registers
-TAP, ring stop and configuration master  1,162     two 400-bit result
+TAP, ring stop and configuration master  1,174     two 400-bit result
                                                    registers among them
 ingress and write port                   829       the ingress register and
                                                    the record register
+read columns, response, done lane, reset 259       pipeline and response
+                                                   registers, the core reset
+                                                   synchroniser
 ======================================== ========= ==========================
 
 The dispatch and read lanes and the AND-OR reduction of the slices'

@@ -319,10 +319,10 @@ ring and Resets, and the test program must allow for it:
 - A TAP reset does not stop a run. A core reset ends it, with the rest of
   the core logic.
 
-From the RTL, ``ing_ready`` falls within five core cycles of the
-``tap_tck`` edge that enters Run-Test/Idle (a two-stage synchroniser, the
-start edge and the ready register). The interface gives no bound, and the
-bench run ``+test=mbist`` holds it to 200 cycles.
+``ing_ready`` falls within five core cycles of the ``tap_tck`` edge that
+enters Run-Test/Idle (a two-stage synchroniser, the start edge and the
+ready register). The interface bounds it at 200 core cycles, which the
+bench run ``+test=mbist`` checks.
 
 Gate-level runs
 ---------------
@@ -414,14 +414,13 @@ places it and that no chain changes clock without one. Its bad case
 takes a slice's exit latch out of the netlist (``make
 scan-shift-cases``).
 
-Open points in the interface
-----------------------------
+Points settled in the interface
+-------------------------------
 
-The interface specification does not yet state these, which the test
-program needs. Each is given above from the RTL:
-
-- the meaning of the first failing address (first failing read in March
-  order);
-- that MBIST_RESULT captures zeros until a run's results are gathered and
-  after a core reset;
-- how soon ``ing_ready`` falls after MBIST_START.
+The test program needs three points that the interface once left open.
+*Interface of the shared work-queue submission engine* now states them,
+as the RTL behaves: the first failing address is that of the first
+failing read in March C- order, and a passing macro reports 0; MBIST_RESULT
+captures zeros until a run's results are gathered and after a core reset
+(section Test access port); and ``ing_ready`` falls at most 200 core
+cycles after MBIST_START reaches Run-Test/Idle (section Memory BIST).
