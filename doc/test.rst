@@ -127,9 +127,13 @@ latch that does not stand where the clock changes, and it writes nothing
 then (``make chain-list-cases`` gives it a top report without chain 15
 and a slice report with a line cut short).
 
-The chain list itself is ``doc/scan_chains.tsv``. It holds every element
-of every chain in shift order, from ``scan_in`` to ``scan_out``, with
-these columns:
+The chain list itself is ``doc/scan_chains.tsv``, and it is the one for
+pattern generation: it holds every element of every chain in shift
+order, from ``scan_in`` to ``scan_out``, with its polarity and clock. The
+hand-off folders carry a second list per level
+(``swq_top.scan_chains.tsv``, ``swq_slice.scan_chains.tsv``) with each
+element's placement and hop length, for layout checks; both come from
+the same scan chain reports. The columns of the chain list:
 
 =========== ===================================================================
 column      contents
