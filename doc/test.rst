@@ -176,7 +176,11 @@ kinds:
   since).
   Layout run 34 has 39 such latches on chains 1 to 15.
 
-No chain ends on a latch. The generator takes a register's clock from
+No chain ends on a latch. Every chain of the top begins and ends on a
+rising-edge ``core_clk`` register of the top, so a chip-level stitch of
+the 16 chains of each copy (64 for four copies) to another copy or block
+needs a lockup latch of its own wherever the two ends sit on clock
+branches whose skew the shift timing does not cover. The generator takes a register's clock from
 its unit (``u_ctrl.u_ring_stop`` and ``u_ctrl.u_ring_rst_sync`` on
 ``ring_clk``, ``u_ctrl.u_tap`` on ``tap_tck``). The list of layout run 34
 holds 165 registers on ``ring_clk`` and 411 on ``tap_tck``. Flat timing of
