@@ -387,3 +387,51 @@ finding is closed where a run or a test is named.
        register clock pin without an arrival.
      - flat timing of layout runs 31 and 34, with its bad case (``make
        flat-clock-case``)
+
+Release reading
+---------------
+
+For the release, each decision that the protocol models rest on was read
+against the RTL, and the specification now states them (*Shared
+work-queue submission engine*, section Rules the protocol models rely
+on). Three findings came of it. No run was made for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Queue at its limit minus one, a plain write whose process ID
+       misses, then a write to the queue every cycle: the interface said
+       the write two cycles after the miss is accepted, but the RTL
+       releases the miss from a registered flag and retries it.
+     - low
+     - The interface and the specification state the RTL's behaviour:
+       a discarded write counts for the writes of the next two cycles.
+       The answer stays a legal retry, and the RTL is unchanged.
+     - none: the bench's reference model allows a pipeline's slack on
+       this decision, and no run checks the exact cycle; listed in the
+       README
+   * - X2
+     - A tag returns to the free list one cycle after its record leaves
+       the completion table, before its AW and W are taken; the
+       completion model frees it only after both, so tag reuse while a
+       record waits at the write port is outside the model.
+     - low
+     - The specification states the RTL's rule; the record carries
+       copies of its fields, so reuse of the tag cannot change it.
+     - none that targets it: the ``completion`` bench run checks each
+       record's own fields, but whether it reuses a tag while a record
+       waits at the write port was not measured; not model-checked
+   * - X3
+     - The completion model enables a queue only when it is empty; the
+       design allows it at any time, and the directed bench runs read for
+       this enable a queue only when it is empty.
+     - low
+     - Stated as a limit of the model's coverage.
+     - none; listed in the README

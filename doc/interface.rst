@@ -164,8 +164,8 @@ cycle sees the lower count.
 A retried write leaves no state behind. The process-ID table is not
 consulted for the decision: a write whose process ID misses the table is
 accepted, then discarded (see `Errors`_). A discarded write still counts
-in its queue's occupancy and in the slice's 128 slots for the decision on
-the write of the next cycle, and no longer after that.
+in its queue's occupancy and in the slice's 128 slots for the decisions
+on the writes of the next two cycles, and no longer after that.
 
 ``ing_ready`` is low:
 

@@ -188,7 +188,10 @@ fix, and passes.
 Decisions made for the models
 -----------------------------
 
-These hold in the models and should be stated in the specification.
+These hold in the models. *Shared work-queue submission engine*, section
+Rules the protocol models rely on, states them as rules of the design,
+from a reading of the RTL against each; three differ from the models as
+noted below.
 
 - The read that admission forwards is the issued read, after the wait.
 - The 128-slot check forwards the same reads and accepts as the occupancy: a
@@ -204,12 +207,21 @@ These hold in the models and should be stated in the specification.
 - The process-ID table answers one cycle after admission. A plain descriptor
   that misses therefore still counts in the occupancy seen by the write one
   cycle after it, and still makes that cycle's read wait if it would have
-  needed the read's bank. It takes no slot, and later writes do not see it.
+  needed the read's bank. It takes no slot. In the RTL it leaves the count
+  from a registered miss, so the write two cycles after it sees it too;
+  the model releases it a cycle sooner, which makes the model the less
+  conservative of the two.
 - A stored descriptor can be read only after the top has taken its answer at
-  edge 3. In the RTL this holds by timing, because the store write happens at
-  edge 3 and a done record needs several more cycles. The top should assert
-  that no done record names a tag whose answer is still in its delay line.
+  edge 3. In the RTL this holds by timing, because the store's port
+  registers take the descriptor at edge 3, the bank writes it at edge 4,
+  and a done record marks its tag at edge 12 at the earliest. No assertion
+  in the RTL or the bench checks that no done record names a tag whose
+  answer is still in its delay line.
 - A tag is freed only when both AW and W of its record have been taken.
+  The RTL frees it one cycle after the record leaves the completion table
+  for the write port's record queue, with copies of its fields, so the
+  reuse of a tag while its record waits for AW and W is outside the
+  model's coverage.
 - In the protocol model software enables a queue again only once it is
   empty, so that the drain check never depends on software. The design
   allows it at any time.
@@ -296,7 +308,8 @@ trace, the setup below is the bench's.
    * - missed plain descriptor
      - engines stalled, queue at limit minus 1, a plain write that misses,
        then writes to the queue every cycle
-     - the write one cycle after the miss is retried, the next accepted
+     - the writes one and two cycles after the miss are retried, the next
+       accepted
      - none
    * - younger batch done first
      - a 32-line batch on slice 0 whose reads return 400 cycles late,

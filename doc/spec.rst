@@ -107,7 +107,10 @@ that count is below 128.
 The process-ID table (one 64x28 macro, direct-mapped on ``pasid[5:0]``)
 is read in parallel. It is not needed for the decision: a miss is known
 one cycle after the answer, and the accepted descriptor is then discarded
-(plain) or stored with an error flag (batch). The table's valid bits are
+(plain) or stored with an error flag (batch). A discarded plain
+descriptor leaves the occupancy and the slot count a cycle later still,
+from a registered miss, so it counts for the writes of the two cycles
+after it. The table's valid bits are
 kept in 64 flops so that a reset clears them.
 
 Descriptor store
@@ -215,9 +218,11 @@ at once. When no tag is free, the top answers the batch retry itself at
 the normal latency.
 
 Done records arrive over a round-robin done lane and mark their tag done.
-The head of the order FIFO leaves as soon as it is done, as one AXI4
-write whose AW and W come from one register, and its tag then returns to
-the free list. Records are thus written in acceptance order, and a write
+The head of the order FIFO leaves as soon as it is done, into the write
+port's two-entry record queue, and goes out as one AXI4 write whose AW
+and W come from one register. The record carries copies of its fields,
+so its tag returns to the free list one cycle after it leaves the table,
+before its AW and W are taken. Records are thus written in acceptance order, and a write
 that was retried never holds a tag beyond its answer.
 
 Register ring and configuration bus
@@ -238,6 +243,81 @@ A process-ID table access needs the table's single port in an admission
 slot. The configuration master asks the ingress for a free cycle, the
 ingress holds ``ing_ready`` low for one cycle, and the access reaches the
 slice together with that hole.
+
+Rules the protocol models rely on
+---------------------------------
+
+The completion tags and the slice's admission and store are checked by
+two protocol models (*Protocol model checks*). Their results hold only
+while the design keeps the rules below. Edge *n* is the *n*-th core clock
+edge after the ingress register's edge 0 (see Submission).
+
+Admission and store
+~~~~~~~~~~~~~~~~~~~
+
+The scheduler's choice is registered before admission uses it, and a
+queue whose head lies in the only bank that the pending store write can
+use is not eligible in that cycle. The read that admission takes off the
+occupancy is therefore a read that the bank performs; a read that waits
+for the store write is not taken off.
+
+The slot count is forwarded like the occupancy. It includes the write
+accepted in the cycle before and excludes the read of the compare cycle,
+whatever its queue, so a slot read in that cycle does not count as held.
+The accepted write takes its slot one cycle later, when the read has
+already returned the slot to the free map.
+
+Room in the output queue is counted from registers alone. A plain head
+is eligible only while the entries of the output queue, the plain reads
+in the two stages between the store and the queue, and a staging read
+requested or in flight add up to fewer than two. A ``disp_grant`` makes
+room only from the next cycle.
+
+The batch unit is claimed when the scheduler chooses a batch head, two
+cycles before the descriptor reaches the unit. From the next cycle no
+other batch head is eligible until the second cycle after the
+``done_grant`` of the batch's done record, also for a batch that
+completes without fetching.
+
+When the only descriptor of a queue is read in the cycle in which a new
+descriptor is linked to that queue, the new descriptor becomes the head,
+and the queue's length does not change in that cycle.
+
+The process-ID table is read in the compare cycle and answers in the
+next cycle, after the write has been counted. A plain descriptor that
+misses still sends its store write to a bank, so it can make the read of
+that cycle wait. It is written to a slot that stays free, and it is not
+linked to its queue. It leaves the occupancy and the slot count from a
+registered miss, so it counts for the writes that reach admission in the
+two cycles after it and for no later write.
+
+Completion tags
+~~~~~~~~~~~~~~~
+
+A stored descriptor cannot be read before the top has taken its answer.
+The store's port registers take an accepted descriptor at edge 3 and the
+bank writes it at edge 4, and the scheduler can choose it at the earliest
+in the cycle after that edge. A batch that misses the process-ID table
+and finds its queue empty and the batch unit free marks its tag done at
+edge 12 at the earliest, while its tag entered the order FIFO at edge 4.
+A done record therefore cannot name a tag whose answer is still in the
+response delay line. This rests on timing alone; no assertion checks it.
+
+A tag returns to the free list one cycle after its record leaves the
+completion table (see Completion ordering), so a new batch can take the
+tag and rewrite its entry while the record still waits for AW and W. The
+completion model frees a tag later, once AW and W have both been taken,
+so the reuse of a tag while its record waits at the write port is outside
+the model's coverage.
+
+Queue enable
+~~~~~~~~~~~~
+
+Software can set or clear a queue's enable bit at any time. A disabled
+queue takes no new write and still dispatches what it holds. The
+completion model enables a queue again only once it is empty, so that
+its drain check does not depend on software; enabling a queue that still
+holds descriptors is outside the model's coverage.
 
 Clocks
 ------
