@@ -303,7 +303,8 @@ finding is closed where a run or a test is named.
      - medium
      - Banks and staging pair stand against the north edge with only the
        halo that faces the core. The outline is 191.808 x 95.85 um.
-     - layout run 30 (55.4% routed); slice sign-off runs 32, 35 and 37
+     - layout run 30 (55.4% routed); slice sign-off runs 32, 35 and 37,
+       and run 42 under the release bars (*Release runs 41 and 42*)
    * - F2
      - ``NUM_BATCHES`` 16 was chosen on a count that left the placement
        out. Run 25 counted 222,071 cells at all levels with 16, and the
@@ -321,7 +322,8 @@ finding is closed where a run or a test is named.
        bumps and M8 and M9 grid follow it.
      - layout runs 31 and 34; whole sign-off run 39 of layout run 34
        ended in SIGNOFF PASS, with IR drop 1.59% on VDD and 1.25% on VSS
-       at the bumps (*Sign-off runs 38 and 39*). Sign-off run 33 of
+       at the bumps (*Sign-off runs 38 and 39*), and again under the
+       release bars in run 41 (*Release runs 41 and 42*). Sign-off run 33 of
        layout run 31 had failed ``electrical`` on one port buffer, which
        layout run 34 keeps.
    * - F4

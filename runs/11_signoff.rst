@@ -147,10 +147,11 @@ cells at all levels            225,314 (sign-off's count, buffers and
 timed endpoints                149,936
 DRC                            0 on 585 of 2,924 windows; 428,266 markers
                                in the 16 rules that stock blocks break
-mutants, all and control       30 of 30; 18 of 20 (of the two
-                               survivors, ``swq_cmpl_table.sv:151`` is
-                               proved equal and ``swq_store_ctrl.sv:226``
-                               is undecided)
+mutants, all and control       30 of 30; 18 of 20, with two others
+                               that sign-off proved equivalent (of the
+                               two survivors, the project's proofs show
+                               ``swq_cmpl_table.sv:151`` equal and leave
+                               ``swq_store_ctrl.sv:226`` undecided)
 lines and branches covered     1,325 of 1,337 and 581 of 590
 ============================== ============================================
 

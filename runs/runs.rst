@@ -33,6 +33,8 @@ record what                                     stage       WNS (ps)     TNS (ps
 11     slice, run 38, release bars              signoff     +44.7        0          +7.4       (none)      0         30,773
 11     top, run 39, whole, record: PASS         signoff     +51.0        0          +8.4       (none)      0         80,050
 11     slice, run 40, release bars, 112c790     signoff     +44.7        0          +7.4       (none)      0         30,773
+12     top, run 41, release bars: PASS          signoff     +51.0        0          +8.4       (none)      0         80,050
+12     slice, run 42, release bars: PASS        signoff     +44.7        0          +7.4       (none)      0         30,773
 ====== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -55,4 +57,6 @@ Records, in the order of their numbers:
   runs with the record and under the release bars, and the top's whole run 36
 - *Sign-off runs 38 and 39*: a rebuild from a clean clone, the slice under the
   release bars, and the top's whole run 39 with the record
-
+- *Release runs 41 and 42*: both levels under the release bars at commit
+  f2ff6f8, a third attempt at the store controller's mutant proof, and the
+  documents read again for the release
