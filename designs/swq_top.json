@@ -89,16 +89,16 @@
     "plusargs": [
       "+test=workload",
       "+test=admission",
-      "+test=batch",
-      "+test=completion",
+      "+test=batch,completion",
       "+test=dispatch",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,ring_reset",
       "+test=tap",
       "+test=mbist",
       "+test=errors",
-      "+test=scan"
+      "+test=scan",
+      "+test=batch_order",
+      "+test=bist_ring_stop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -148,6 +148,7 @@ package swq_ref_pkg;
     bit accepted;
     longint first_dispatch;
     longint last_dispatch;
+    bit order_reported;            // a line passed an earlier element of its queue
 
     function new();
       aw_cycle = -1;
@@ -683,10 +684,10 @@ package swq_ref_pkg;
       pending_transfers.push_back(t);
     endfunction
 
-    // Element that a transfer may take, without changing anything. A batch
-    // line may leave once every plain descriptor accepted before its batch
-    // has left; plain descriptors keep their order, and are not ordered
-    // against the lines of a batch accepted before them.
+    // Element that a transfer may take, without changing anything. Plain
+    // descriptors keep their order, and are not ordered against the lines of
+    // a batch accepted before them. A batch line is found wherever its batch
+    // stands, so that match_head can name what it passed.
     function int find_match(transfer_t t, output int line_index);
       int q;
       q = t.wq;
@@ -773,6 +774,39 @@ package swq_ref_pkg;
       order[q].delete(index);
     endfunction
 
+    // A batch's lines take the batch's place in its queue. Every element still
+    // ahead of the batch was accepted before it, so the line fails the check
+    // if it finds a plain descriptor there (unless that one may have been
+    // discarded) or an earlier batch with lines still to leave. Transfers of
+    // one cycle are matched in queue order, so one that leaves beside the line
+    // has gone already. Each batch is reported once.
+    function void check_line_order(transfer_t t, int index, int line_index);
+      int q;
+      elem_c e;
+      q = t.wq;
+      e = order[q][index];
+      if (e.batch.order_reported) return;
+      for (int i = 0; i < index; i++) begin
+        elem_c ahead;
+        ahead = order[q][i];
+        if (ahead.discarded || ahead.optional) continue;
+        e.batch.order_reported = 1;
+        if (ahead.is_batch)
+          fail($sformatf("port %0d cycle %0d: queue %0d order broken, line %0d of batch write %0d left before line %0d of batch write %0d, accepted earlier",
+                         t.port, t.cycle, q, line_index, e.write_id, first_open_line(ahead.batch), ahead.write_id));
+        else
+          fail($sformatf("port %0d cycle %0d: queue %0d order broken, line %0d of batch write %0d left before write %0d, accepted earlier",
+                         t.port, t.cycle, q, line_index, e.write_id, ahead.write_id));
+        return;
+      end
+    endfunction
+
+    function int first_open_line(batch_c b);
+      foreach (b.line_taken[k])
+        if (!b.line_taken[k]) return k;
+      return -1;
+    endfunction
+
     function bit match_head(transfer_t t, bit report);
       int q;
       int index;
@@ -789,12 +823,7 @@ package swq_ref_pkg;
       if (image_kind == 2) images_staging[q / 8]++;
       e = order[q][index];
       if (e.is_batch) begin
-        for (int i = 0; i < index; i++)
-          if (!order[q][i].is_batch && !order[q][i].optional) begin
-            fail($sformatf("port %0d cycle %0d: queue %0d order broken, a line of batch write %0d left before write %0d, accepted earlier",
-                           t.port, t.cycle, q, e.write_id, order[q][i].write_id));
-            break;
-          end
+        check_line_order(t, index, line_index);
         e.batch.line_taken[line_index] = 1;
         e.batch.dispatched++;
         if (e.batch.first_dispatch < 0) e.batch.first_dispatch = t.cycle;
@@ -873,7 +902,8 @@ package swq_ref_pkg;
     endfunction
 
     // Transfers of one cycle are matched together, since two descriptors
-    // of one queue may leave in the same cycle in either order.
+    // of one queue may leave in the same cycle in either order. The one whose
+    // element was accepted first is matched first.
     function void flush_transfers(longint until_cycle);
       transfer_t now[$];
       while (pending_transfers.size() != 0 && pending_transfers[0].cycle < until_cycle) begin
@@ -883,7 +913,11 @@ package swq_ref_pkg;
           now.push_back(pending_transfers.pop_front());
         if (now.size() == 2 && now[0].wq == now[1].wq) begin
           int unused;
-          if (find_match(now[0], unused) < 0 && find_match(now[1], unused) >= 0) begin
+          int first;
+          int second;
+          first = find_match(now[0], unused);
+          second = find_match(now[1], unused);
+          if (second >= 0 && (first < 0 || second < first)) begin
             transfer_t earlier;
             earlier = now[0];
             now[0] = now[1];

@@ -233,11 +233,13 @@ module swq_tb;
   end
 
   // WATCHDOG
+  // Counted from the start of the current test, since a run may hold several.
   longint watchdog_cycles = 60000;
+  longint test_start = 0;
 
   always @(posedge core_clk)
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: the run did not end within %0d core cycles", watchdog_cycles));
+    if (cycle - test_start > watchdog_cycles) begin
+      fail($sformatf("watchdog: the test did not end within %0d core cycles", watchdog_cycles));
       $finish;
     end
 
@@ -1184,6 +1186,54 @@ module swq_tb;
     end
   endtask
 
+  // BATCH ORDER
+  // A plain descriptor D waits in slice 4's output queue behind stalled
+  // engines while the lines of the batch B accepted right after it return,
+  // the first ones into the staging buffer. Once the engines take again, the
+  // model's queue order check fails any line of B that leaves before D.
+  task automatic test_batch_order();
+    int plain;
+    int batch;
+    int waiting;
+    batch_c b;
+    longint start;
+    watchdog_cycles = 8000;
+    load_processes();
+    enable_queues(0, 63, 128);
+
+    // both engine paths full of other slices' descriptors
+    set_engines(READY_NEVER, READY_NEVER);
+    for (int k = 0; k < 24; k++) begin
+      int s;
+      s = (k % 7 < 4) ? k % 7 : k % 7 + 1;
+      void'(send_plain(8 * s + k / 7, (k % 2) ? PASID_A : PASID_C, EXP_ACCEPT));
+    end
+    wait_taken_all();
+    cycles(60);
+
+    // D, then B in the next cycle, to queue 36
+    u_rd.latency = 4;
+    u_rd.gap_percent = 0;
+    plain = send_plain(8 * 4 + 4, PASID_B, EXP_ACCEPT);
+    batch = send_batch(8 * 4 + 4, PASID_B, 64, EXP_ACCEPT);
+    wait_answer(batch);
+    if (model.writes[batch].take_cycle != model.writes[plain].take_cycle + 1)
+      fail($sformatf("order case not reached: the batch was taken %0d cycles after the plain write",
+                     model.writes[batch].take_cycle - model.writes[plain].take_cycle));
+    b = model.writes[batch].batch;
+
+    // release once eight lines of B are back
+    start = cycle;
+    while (b.returned < 8 && cycle - start < 400) @(posedge core_clk);
+    waiting = model.order[8 * 4 + 4].size();
+    if (b.returned < 8 || b.dispatched != 0 || waiting != 2)
+      fail($sformatf("order case not reached: %0d lines of the batch returned and %0d dispatched, queue 36 holds %0d elements",
+                     b.returned, b.dispatched, waiting));
+    set_engines(READY_ALWAYS, READY_ALWAYS);
+    drain();
+    u_rd.latency = 6;
+  endtask
+
   // RING
   task automatic test_ring();
     logic [31:0] data;
@@ -1658,6 +1708,64 @@ module swq_tb;
     if (result !== {392'd0, 8'hff}) fail($sformatf("MBIST_RESULT after the run that waited for a read burst: %h", result));
   endtask
 
+  // BIST WITH THE RING CLOCK STOPPED
+  // A ring read of WQ_CFG[0] of slice 2 is taken by the stop and made by the
+  // core, and the ring clock stops before the stop has seen the core's
+  // acknowledge, so the request stays up. With no core reset after that, a
+  // BIST run through the TAP must still end, and the read must be answered
+  // with the value from before the run once the clock runs again.
+  task automatic test_bist_ring_stop();
+    ring_request_c frozen;
+    logic [3:0] captured;
+    logic [511:0] data;
+    longint start;
+    bit ended;
+    watchdog_cycles = 8000;
+    reg_write(slice_reg(2, 0), 32'h0000_2d01);
+
+    // The core raises its acknowledge about three and a half ring cycles
+    // after the stop takes the request, and the stop acts on it at the third
+    // ring edge after that. Four ring cycles after the send, the clock stops
+    // about one ring cycle after the acknowledge and two edges before the
+    // stop would act on it.
+    frozen = u_ring.post(1'b0, slice_reg(2, 0), 32'd0);
+    while (!frozen.sent) @(posedge ring_clk);
+    ring_cycles(4);
+    @(negedge ring_clk);
+    ring_clock_on = 0;
+    cycles(20);
+    if (frozen.done) fail("ring stop case not reached: the read was answered before the ring clock stopped");
+
+    // run and done bits through the TAP alone
+    bist_start();
+    start = cycle;
+    while (ing_ready && cycle - start < 200) @(posedge core_clk);
+    if (ing_ready) fail($sformatf("cycle %0d: ingress still open 200 cycles after MBIST_START", cycle));
+    while (!ing_ready && cycle - start < 2000) @(posedge core_clk);
+    ended = ing_ready;
+    if (!ended)
+      fail($sformatf("cycle %0d: the BIST run did not end within 2000 core cycles of MBIST_START with the ring clock stopped after an acknowledged ring read",
+                     cycle));
+    else
+      $display("BIST run ended %0d core cycles after MBIST_START with the ring clock stopped", cycle - start);
+    u_tap.ir_scan(4'b1001, captured);
+    u_tap.dr_scan(8, '0, data);
+    if (data[7:0] !== 8'hff)
+      fail($sformatf("MBIST_RESULT done bits %b with the ring clock stopped, expected all slices done", data[7:0]));
+    if (frozen.done) fail("the ring read was answered while the ring clock was stopped");
+
+    // the read waited, and is answered once the clock runs
+    ring_clock_on = 1;
+    u_ring.wait_done(frozen);
+    if (frozen.status !== 2'd0 || frozen.rdata !== 32'h0000_2d01)
+      fail($sformatf("the ring read held through the BIST run answered status %0d, data %h, expected OKAY and 00002d01",
+                     frozen.status, frozen.rdata));
+    if (!ended) wait_ready(4000);
+    reg_check(16'h0004, 32'h5, "STATUS after BIST");
+    for (int s = 0; s < 8; s++) reg_check(slice_reg(s, 'h50), 32'h1, $sformatf("BIST_STATUS of slice %0d", s));
+    reg_check(slice_reg(2, 0), 32'd0, "WQ_CFG[0] of slice 2 after BIST");
+  endtask
+
   // ERRORS
   // Every error kind in every slice, each followed by a look at ERR_STATUS
   // and ERR_INFO, which keeps the last error after the status is cleared.
@@ -1848,17 +1956,39 @@ module swq_tb;
   endtask
 
   // RUN
+  // A run takes one test, or several separated by commas, in that order.
   string test_name;
+  string run_tests[$];
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   // The design's assertions wait for the first core reset, since gate-level
   // runs start every register at random.
   initial begin
     $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_tests(test_name);
     model = new();
     start_up();
-    $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
-    case (test_name)
+    foreach (run_tests[i]) begin
+      if (i > 0) drain();
+      test_start = cycle;
+      $display("test %s, core clock %0.3f ns", run_tests[i], core_period_ns);
+      run_test(run_tests[i]);
+    end
+    finish();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "admission": test_admission();
       "batch": test_batch();
@@ -1871,9 +2001,10 @@ module swq_tb;
       "mbist": test_mbist();
       "errors": test_errors();
       "scan": test_scan();
-      default: fail($sformatf("unknown test %s", test_name));
+      "batch_order": test_batch_order();
+      "bist_ring_stop": test_bist_ring_stop();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish();
-  end
+  endtask
 
 endmodule
