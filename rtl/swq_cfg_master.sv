@@ -51,8 +51,7 @@ module swq_cfg_master #(
     BUS_SLOT,
     BUS_ISSUE,
     BUS_WAIT,
-    BUS_DONE,
-    BUS_ACK
+    BUS_DONE
   } bus_state_t;
 
   bus_state_t state;
@@ -79,13 +78,14 @@ module swq_cfg_master #(
 
   // A request is taken only on a rising edge of the synchronised req. The
   // previous value resets to 1, so a request pending across a core reset is
-  // never taken. The ring side answers it after seeing core_up low.
+  // never taken. The ring side answers it after seeing core_up low. No ring
+  // request is taken while the acknowledge of the last one is still up.
   logic rise;
   logic take_ring;
   logic take_bist;
 
   assign rise      = req_sync & ~req_prev;
-  assign take_ring = (state == BUS_IDLE) & core_up & (armed | rise);
+  assign take_ring = (state == BUS_IDLE) & core_up & ~core_ack & (armed | rise);
   assign take_bist = (state == BUS_IDLE) & core_up & ~take_ring & bist_read & ~bist_read_done;
 
   always_ff @(posedge core_clk) begin
@@ -181,29 +181,30 @@ module swq_cfg_master #(
           end
         end
 
+        // The bus is free again at once. The acknowledge stays up on its own
+        // until the synchronised req falls, which needs ring_clk, and BIST
+        // reads go ahead meanwhile.
         BUS_DONE: begin
           if (!access_ring) begin
             bist_read_done <= 1'b1;
-            state          <= BUS_IDLE;
-          end else if (abandoned) begin
-            state <= BUS_IDLE;
-          end else begin
+          end else if (!abandoned) begin
             core_ack <= 1'b1;
-            state    <= BUS_ACK;
           end
+          state <= BUS_IDLE;
         end
 
         default: begin
-          if (!req_sync) begin
-            core_ack <= 1'b0;
-            state    <= BUS_IDLE;
-          end
+          state <= BUS_IDLE;
         end
       endcase
+
+      if (core_ack && !req_sync) begin
+        core_ack <= 1'b0;
+      end
     end
   end
 
-  assign bus_idle = (state == BUS_IDLE) | (state == BUS_ACK);
+  assign bus_idle = (state == BUS_IDLE);
 
   // ACCESS REGISTERS
   // cfg_write, cfg_addr and cfg_wdata hold the access from take to answer.
@@ -263,8 +264,10 @@ module swq_cfg_master #(
   assign bist_read_data = access_data;
 
   // CROSSING OUT
+  // Only a ring access loads the answer, so a BIST read leaves it as the ring
+  // side sees it while core_ack is up.
   always_ff @(posedge core_clk) begin
-    if (state == BUS_DONE) begin
+    if (state == BUS_DONE && access_ring) begin
       core_status <= access_error ? STATUS_SLVERR : STATUS_OKAY;
       core_rdata  <= cfg_write ? 32'd0 : access_data;
     end

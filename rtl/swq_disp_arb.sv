@@ -95,8 +95,12 @@ module swq_disp_arb #(
   end
 
   // BEAT GRANT
+  // A beat goes straight to the slice's output register only while the slice
+  // holds no descriptor in its output queue: that queue can hold descriptors
+  // of the batch's own queue, read before the batch, which the line must not
+  // pass. Otherwise the line goes to the staging buffer and drains behind them.
   assign beat_lane = |(beat_onehot & lane_next);
-  assign beat_go = beat_seen & room[beat_lane];
+  assign beat_go = beat_seen & room[beat_lane] & ~|(beat_onehot & waiting);
   assign lane_busy_beat[0] = beat_go & ~beat_lane;
   assign lane_busy_beat[1] = beat_go & beat_lane;
   assign lane_open = room & ~lane_busy_beat;
@@ -104,9 +108,10 @@ module swq_disp_arb #(
 
   // QUEUE GRANTS
   // Each slice asks on one lane only, so the two lane arbiters never pick the
-  // same slice. The slice that has a beat waits for its beat grant instead.
-  assign request[0] = waiting & ~beat_onehot & ~lane_next;
-  assign request[1] = waiting & ~beat_onehot & lane_next;
+  // same slice. A slice whose beat is granted holds nothing (above), so it
+  // never asks in the same cycle.
+  assign request[0] = waiting & ~lane_next;
+  assign request[1] = waiting & lane_next;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     swq_rr_arb #(
