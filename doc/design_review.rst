@@ -46,10 +46,12 @@ First review
      - high
      - The read register tells the arbiter which slice each beat is for,
        and the arbiter grants a lane timed to meet the line, which passes
-       the staging buffer. The buffer only absorbs lines while dispatch
-       stalls.
+       the staging buffer. The buffer absorbs lines while dispatch
+       stalls or while the slice's output queue holds descriptors, which
+       a line must not pass.
      - ``workload`` (``batch_expand_permille``); ``batch`` (engine stall
-       in mid-batch)
+       in mid-batch); ``batch_order`` (a line behind a descriptor that
+       its queue accepted before the batch)
    * - R3
      - A second batch at the head of another queue of a slice blocked the
        first batch's lines or left as a plain descriptor, and its
@@ -372,7 +374,7 @@ finding is closed where a run or a test is named.
        ``tap_tck``, and what becomes of a ring request caught by a
        stopped ring clock. The scan-capture run no longer depends on the
        store slot that a batch takes.
-     - ``scan`` and ``tap`` runs of ``swq_tb``
+     - ``scan``, ``tap`` and ``bist_ring_stop`` runs of ``swq_tb``
    * - F7
      - The specification planned the top at 18,000 cells; it holds
        44,273.

@@ -108,7 +108,8 @@ engN_desc      out 512   the descriptor, header fields rewritten
 engN_pasid     out 20    equal to header bits ``[35:16]``
 engN_priv      out 1     equal to header bit ``[36]``
 engN_ctx       out 12    equal to header bits ``[48:37]``
-engN_wq        out 6     the work queue that held the descriptor
+engN_wq        out 6     the work queue that held the descriptor or, for a
+                         fetched line, its batch
 ============== === ===== ===================================================
 
 Register ring (``ring_clk``)
@@ -153,6 +154,10 @@ A write is accepted when all of these hold, and retried otherwise:
 - the queue's occupancy is below the queue's limit;
 - fewer than 128 descriptors are held or reserved in its slice;
 - for a batch descriptor, a completion tag is free in the top.
+
+A batch write answered retry in cycle *t* + 4 frees its tag for batch
+writes taken from *t* + 5, and a record's tag is free for batch writes
+taken from the first cycle in which its AW is offered, at the latest.
 
 The occupancy that a write sees includes every write to the queue that
 was accepted in an earlier cycle, and excludes every descriptor of the
@@ -224,9 +229,9 @@ the AXI4 read port in bursts of at most 64 beats that never cross a
 4 KB boundary, one descriptor a beat, and dispatches each line that
 returns with OKAY. A line that returns with any other response is not
 dispatched and sets the batch's status to read error. When every line
-has returned and every good line has been dispatched to an engine port,
-the slice reports the batch done, and the top writes its completion
-record.
+has returned and every good line has entered the slice's output queue or
+output register, the slice reports the batch done, so its record can be
+written while lines still wait for an engine port.
 
 A batch whose count is 0 or above 64 fetches nothing and completes with
 status invalid count. A batch whose process ID missed the table fetches
@@ -280,10 +285,15 @@ batch, process-ID miss         accepted, stored, completes with status
                                8'h02 without fetching; ``ERR_STATUS`` bit 1
 batch, count 0 or above 64     accepted, completes with status 8'h04;
                                ``ERR_STATUS`` bit 3
+batch, process-ID miss and     accepted, completes with status 8'h02;
+count 0 or above 64            ``ERR_STATUS`` bit 1 only
 read beat with an error        not dispatched, batch status 8'h03;
                                ``ERR_STATUS`` bit 2, ``AXI_ERR`` bit 0
 write response with an error   ``AXI_ERR`` bit 1
 ============================== ============================================
+
+``ERR_STATUS`` bits 1 to 3 are set for a batch at the latest when the
+batch's record is offered on AW.
 
 A process-ID table entry ``i`` serves the process IDs whose low six bits
 are ``i``. It hits when its valid bit is set and its tag equals
@@ -321,9 +331,11 @@ request's address and write bit, and read data (0 for a write).
   slot that holds a request to the stop. In the second case the stop
   takes that request in the same cycle, so the ring can never fill with
   requests that the stop has to pass on while its answer waits.
-- While the core is in reset, and for up to 30 ns after its reset
-  ends, requests to core registers are answered with SLVERR and have no
-  effect. While a BIST run is in progress, requests to slice registers
+- The stop judges a request when it takes it: one taken from 20 ns
+  after ``core_rst_n`` falls until 30 ns after it rises is answered
+  SLVERR with no effect, and one that it holds when ``core_rst_n`` falls
+  is answered SLVERR or served and may have taken effect. While a BIST
+  run is in progress, requests to slice registers
   are answered with SLVERR and have no effect, and the top's registers
   answer as usual.
 - ``ring_rst_n`` must be held low for at least three ``ring_clk``
@@ -335,7 +347,9 @@ Register map
 
 Addresses with bit 15 clear are the top's. Addresses with bit 15 set
 belong to slice ``address[14:12]``, at offset ``address[11:0]``. A
-register is 32 bits. Unlisted bits read 0 and ignore writes.
+register is 32 bits. Unlisted bits read 0 and ignore writes. A write to
+an RO register is answered OKAY and changes nothing. ``ERR_STATUS``,
+``ERR_INFO``, ``AXI_ERR``, ``BIST_STATUS`` and ``BIST_ADDR`` reset to 0.
 
 Top registers:
 
@@ -431,13 +445,18 @@ MBIST_RESULT register, and the slices return to their reset state, apart
 from their BIST results. Queue settings and the process-ID table must be
 written again. ``ing_ready`` then rises.
 
-A TAP reset during a run does not stop it.
+A run is in progress from the fall of ``ing_ready`` to its rise, the
+drain wait included. A TAP reset during a run does not stop it. An entry
+to Run-Test/Idle with MBIST_START while ``core_rst_n`` is low may start
+no run; enter it again once ``ing_ready`` is high.
 
 A run started and read through the TAP needs only ``core_clk`` and
 ``tap_tck``. ``ring_clk`` may stop at any time, also while a ring request
 is in the stop's crossing. The request then waits, and BIST runs and
-result reads go ahead, as does a core reset. Once the clock runs again and
-``ring_rst_n`` has been applied, the request is either answered or lost.
+result reads go ahead, as does a core reset. With no core reset in
+between, the request is answered once the clock runs again. After a core
+reset, it is either answered or lost once the clock runs again and
+``ring_rst_n`` has been applied.
 
 Scan test
 ---------
@@ -492,16 +511,22 @@ Resets
    Every slice and the top's core logic return to their reset state. No
    descriptor, batch or completion record survives. Every write taken
    before the reset whose answer is still due is answered retry at its
-   normal cycle. ``ing_ready`` stays low until three cycles after the
-   synchronised reset ends. ``core_rst_n`` must be held low for at least
+   normal cycle. The reset acts at the third rising edge of ``core_clk``
+   at which ``core_rst_n`` is low (the fourth if the synchroniser misses
+   the first); from the next edge ``ing_ready``, every AXI4 valid and
+   ready and ``engN_valid`` are low, and every answer is retry.
+   ``ing_ready`` stays low until three cycles after the synchronised
+   reset ends. ``core_rst_n`` must be held low for at least
    eight core cycles, at power-up too. The AXI4 ports share this reset with their interconnect:
    in reset they drive no valid and no ready, and nothing is outstanding
    after it. The ring stop answers requests to core registers with
    SLVERR while the core is in reset.
 
 ``ring_rst_n``
-   The stop and its crossing return to idle and the ring output slot is
-   empty. A request that had already crossed to the core may still take
+   The stop and its crossing return to idle. In reset the stop empties
+   the outgoing slot of every packet except a request addressed to it,
+   which it passes on unchanged and can take once the reset has ended. A
+   request that had already crossed to the core may still take
    effect, and its answer is lost. The core logic is not affected.
 
 ``tap_trst_n``
@@ -585,7 +610,8 @@ which a value is on the slice's pins:
   high in cycle *m* + 2. Otherwise the slice keeps the beat in its
   staging buffer, and it reaches the output queue later, with a
   ``disp_push`` of its own. The top drives ``disp_grant_beat`` only for
-  beats whose response was OKAY, and never together with ``disp_grant``.
+  beats whose response was OKAY, only while its count for the slice is
+  zero, and never together with ``disp_grant``.
 - A beat with ``fetch_rerr`` set is dropped by the slice.
 - ``cfg_valid`` in cycle *n* is answered on ``cfg_rvalid`` in cycle
   *n* + 3, for reads and writes alike. A write answers with zero data,

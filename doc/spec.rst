@@ -183,11 +183,17 @@ is registered once in the west cap, which tells the dispatch arbiter
 which slice each OKAY beat is for, and then broadcast to all slices two
 cycles later with a valid bit for each slice and no back-pressure.
 
-The arbiter grants the slice a lane for each OKAY beat, timed to reach
-the slice in the cycle after the beat is in the slice's input register,
-so that the line goes straight into the output register and a batch
-streams at one descriptor a cycle. When no lane has room (the engines
-stall), the line is written into the staging buffer instead. The staging
+The arbiter grants the slice a lane for an OKAY beat, timed to reach the
+slice in the cycle after the beat is in the slice's input register, so
+that the line goes straight into the output register and a batch streams
+at one descriptor a cycle. When no lane has room (the engines stall), or
+while the arbiter counts descriptors held in the slice's output queue,
+the line is written into the staging buffer instead. The output queue
+can hold descriptors that the batch's queue accepted before the batch,
+and a line that went past them would leave first. Such a descriptor is
+read from the store ahead of the batch, and the arbiter counts it two
+cycles after it enters the output queue, well before the batch's first
+beat can return. The staging
 buffer is two 64x256 macros (64 lines), single-ported, and moves one line
 a cycle in total. It drains into the output queue in cycles with no
 incoming beat, and while it holds lines the batch unit issues no new read.
@@ -232,7 +238,10 @@ The ring stop (ring clock) forwards each slot in one cycle. It takes one
 request addressed to it at a time and hands it to the core over a
 four-phase request and acknowledge handshake with held data. The core
 side makes the access on a core-clock configuration bus to the slices or
-to the top's registers, and the answer crosses back the same way. A
+to the top's registers, and the answer crosses back the same way. The
+bus is free again as soon as the acknowledge rises, and the acknowledge
+falls on its own once the request has fallen, so BIST result reads never
+wait for ``ring_clk``. No new request is taken while it is up. A
 slice's answer is registered in its column before it crosses the spine to
 the configuration master, one cycle after the slice's ``cfg_rvalid``. The
 stop places the answer in the first empty slot, or in the first slot that

@@ -231,9 +231,7 @@ core cycles after the TAP entered Run-Test/Idle.
 The first failing address of a macro is the address of the first read,
 in March order, that returned a wrong bit. For stuck bits that is the
 lowest address with a bit stuck at 1, which the first ascending read of
-zeros finds, or else the lowest address with a bit stuck at 0. The
-interface says "first failing address" without this order, and should
-state it.
+zeros finds, or else the lowest address with a bit stuck at 0.
 
 Running BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +293,8 @@ bits                 contents
 8 + 7k + 6           macro *k* failed
 ==================== =========================================================
 
-From the RTL (``swq_tap``, ``swq_bist_seq``): the register captures all
-zeros from MBIST_START until every slice's results have been gathered, and
-after a core reset. The interface does not state this, and should.
+The register captures all zeros from MBIST_START until every slice's
+results have been gathered, and after a core reset.
 
 The same results can be read over the register ring, from each slice's
 ``BIST_STATUS`` and ``BIST_ADDR[m]`` registers, and the top's ``STATUS``
