@@ -90,7 +90,7 @@
       "+test=workload",
       "+test=admission",
       "+test=batch,completion",
-      "+test=dispatch",
+      "+test=dispatch,beat_path",
       "+test=ring",
       "+test=core_reset,ring_reset",
       "+test=tap",

@@ -1234,6 +1234,83 @@ module swq_tb;
     u_rd.latency = 6;
   endtask
 
+  // BEAT PATH
+  // One slice keeps descriptors in its output queue for a stalled port, on
+  // which its earlier descriptors wait, so it keeps that lane. Another slice
+  // meanwhile expands a batch of 64 whose read port answers one beat a cycle,
+  // and its lines must leave the open port as fast as the beats arrive. A beat
+  // taken in cycle m is on the slice's pins in m + 3 (west cap register and two
+  // broadcast stages), its grant in m + 4 loads the output register, the lane
+  // writes the engine queue at the end of m + 5, and the port register offers
+  // the line in m + 7. A line that went to the staging buffer instead drains
+  // only after the burst.
+  localparam int BEAT_TO_PORT = 7;
+  localparam int BEAT_SLACK = 3;
+
+  task automatic test_beat_path();
+    watchdog_cycles = 8000;
+    load_processes();
+    for (int s = 0; s < 8; s++) begin
+      post_queue(8 * s, 1'b1, 16);
+      post_queue(8 * s + 1, 1'b1, 16);
+    end
+    ring_sync();
+    u_rd.gap_percent = 0;
+
+    // every slice held once, with the slice five above it streaming
+    for (int held = 0; held < 8; held++) begin
+      int stream;
+      int blocked_port;
+      int open_port;
+      int checked;
+      longint beats[$];
+      longint start;
+      stream = (held + 5) % 8;
+      blocked_port = held % 2;
+      open_port = 1 - blocked_port;
+
+      // the held slice fills the lane of its stalled port
+      if (blocked_port == 0) set_engines(READY_NEVER, READY_ALWAYS);
+      else set_engines(READY_ALWAYS, READY_NEVER);
+      repeat (10) void'(send_plain(8 * held, PASID_B, EXP_ACCEPT));
+      wait_taken_all();
+      cycles(40);
+      if (!(blocked_port ? eng1_valid && eng1_wq == 6'(8 * held) : eng0_valid && eng0_wq == 6'(8 * held))
+          || model.order[8 * held].size() != 10)
+        fail($sformatf("beat path case not reached: slice %0d does not wait on stalled port %0d with all ten descriptors",
+                       held, blocked_port));
+
+      // batch on the open port, each line timed from its beat
+      void'(send_batch(8 * stream + 1, PASID_A, 64, EXP_ACCEPT));
+      checked = 0;
+      start = cycle;
+      while (checked < 64 && cycle - start < 1000) begin
+        @(posedge core_clk);
+        if (rd_axi_rvalid && rd_axi_rready && rd_axi_rid == 4'(stream)) beats.push_back(cycle);
+        if (open_port ? eng1_valid && eng1_ready && eng1_wq == 6'(8 * stream + 1)
+                      : eng0_valid && eng0_ready && eng0_wq == 6'(8 * stream + 1)) begin
+          longint beat_cycle;
+          if (beats.size() == 0) begin
+            fail($sformatf("cycle %0d: line %0d of slice %0d's batch left port %0d before its read beat", cycle, checked,
+                           stream, open_port));
+            break;
+          end
+          beat_cycle = beats.pop_front();
+          if (cycle - beat_cycle > BEAT_TO_PORT + BEAT_SLACK) begin
+            fail($sformatf("cycle %0d: line %0d of slice %0d's batch left port %0d %0d cycles after its read beat, beyond the %0d of the straight path with %0d of slack, while slice %0d held descriptors for stalled port %0d",
+                           cycle, checked, stream, open_port, cycle - beat_cycle, BEAT_TO_PORT, BEAT_SLACK, held,
+                           blocked_port));
+            break;
+          end
+          checked++;
+        end
+      end
+      if (checked < 64 && errors == 0)
+        fail($sformatf("beat path case not reached: %0d of the 64 lines of slice %0d left port %0d", checked, stream, open_port));
+      drain();
+    end
+  endtask
+
   // RING
   task automatic test_ring();
     logic [31:0] data;
@@ -2002,6 +2079,7 @@ module swq_tb;
       "errors": test_errors();
       "scan": test_scan();
       "batch_order": test_batch_order();
+      "beat_path": test_beat_path();
       "bist_ring_stop": test_bist_ring_stop();
       default: fail($sformatf("unknown test %s", name));
     endcase
