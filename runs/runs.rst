@@ -35,6 +35,10 @@ record what                                     stage       WNS (ps)     TNS (ps
 11     slice, run 40, release bars, 112c790     signoff     +44.7        0          +7.4       (none)      0         30,773
 12     top, run 41, release bars: PASS          signoff     +51.0        0          +8.4       (none)      0         80,050
 12     slice, run 42, release bars: PASS        signoff     +44.7        0          +7.4       (none)      0         30,773
+13     top, layout run 43, dispatch and BIST    final       +46.6        0          +6.0       (none)      0         81,243
+13     flat timing of layout run 43             flat        +35.3        0          +5.4       (none)      (none)    (none)
+13     slice, run 44, release bars: PASS        signoff     +44.7        0          +7.4       (none)      0         30,773
+13     top, run 45, whole, record: PASS         signoff     +58.4        0          +8.0       (none)      0         81,243
 ====== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -60,3 +64,7 @@ Records, in the order of their numbers:
 - *Release runs 41 and 42*: both levels under the release bars at commit
   f2ff6f8, a third attempt at the store controller's mutant proof, and the
   documents read again for the release
+- *Layout run 43 and sign-off runs 44 and 45*: the mends of the dispatch
+  arbiter and the configuration master, their bench runs, the top laid
+  out again, the project's own checks, the slice under the release bars
+  and the top's whole run with the record

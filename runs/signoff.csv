@@ -22,19 +22,19 @@ swq_top,bench_accept_latency_max,4
 swq_top,bench_batch_expand_permille,1000
 swq_top,bench_batch_phase_end_ns,6712
 swq_top,bench_batch_phase_start_ns,3883
-swq_top,bench_cycles,9069
+swq_top,bench_cycles,8939
 swq_top,bench_dispatch_permille,2000
 swq_top,bench_ingress_permille,1000
-swq_top,cell_area_um2,13648.4
+swq_top,cell_area_um2,13711.4
 swq_top,core_area_um2,283977
 swq_top,die_area_um2,283977
-swq_top,excepted_endpoints,2120
+swq_top,excepted_endpoints,2096
 swq_top,exceptions,10
-swq_top,hold_slack_ns,0.007601
+swq_top,hold_slack_ns,0.008008
 swq_top,max_delays_ns,1.176
 swq_top,period_ns,1.176
-swq_top,power_mw,229.802
-swq_top,setup_slack_ns,0.050956
-swq_top,synth_cells,44265
-swq_top,timed_endpoints,149936
-swq_top,wire_length_um,3.34832e+06
+swq_top,power_mw,230.155
+swq_top,setup_slack_ns,0.058367
+swq_top,synth_cells,44786
+swq_top,timed_endpoints,149908
+swq_top,wire_length_um,3.34781e+06
