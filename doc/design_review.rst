@@ -87,8 +87,10 @@ First review
        against 0.6%) and sign-off run 32 on the current outline (23.71 mW,
        0.41%); top: sign-off ir with the bumps as sources, sign-off run 25
        on layout run 23 (1.67% on VSS and 1.22% on VDD against 1.8%), and
-       sign-off run 39 on layout run 34, the delivered outline (1.59% on
-       VDD and 1.25% on VSS), in *Sign-off runs 38 and 39*.
+       sign-off run 39 on layout run 34 (1.59% on VDD and 1.25% on VSS,
+       *Sign-off runs 38 and 39*) and sign-off run 45 on layout run 43,
+       the present layout (1.60% and 1.25%, *Layout run 43 and sign-off
+       runs 44 and 45*).
    * - R7
      - MBIST_START during traffic let BIST own the macros while writes
        were accepted, and left the lists pointing at zeroed slots.
@@ -119,8 +121,8 @@ First review
        falling edge; the budget counts against the falling edge.
      - the top's sign-off slack check, whose endpoints include
        ``tap_tdo``, passed in every mode at every corner in sign-off runs
-       21 and 25 (layouts of runs 21 and 23), and in sign-off run 39 on
-       the delivered layout run 34
+       21 and 25 (layouts of runs 21 and 23), in sign-off run 39 on
+       layout run 34, and in sign-off run 45 on layout run 43
    * - R11
      - A spare spine register made the grant loop longer than a
        four-entry queue covers, and popping on the registered ready
@@ -136,8 +138,8 @@ First review
      - Each top chain ends in top registers near its ``scan_out`` pin.
      - the top's sign-off slack check in the functional modes, whose
        endpoints include ``scan_out``, passed in sign-off runs 21 and 25
-       (layouts of runs 21 and 23), and in sign-off run 39 on the
-       delivered layout run 34
+       (layouts of runs 21 and 23), in sign-off run 39 on layout run 34,
+       and in sign-off run 45 on layout run 43
    * - L1
      - The slice has 1,620 macro inputs, not 1,584.
      - low
@@ -183,7 +185,7 @@ First review
      - low
      - The flow's constraints leave ``scan_en`` free.
      - the shift mode of the slice's sign-off run 32 and of the flat
-       timing of layout run 34, both passing; the flow's constraints
+       timing of layout runs 34 and 43, all passing; the flow's constraints
        (mode ``flow``) leave ``scan_en`` free for hold repair
 
 Second review
@@ -325,9 +327,10 @@ finding is closed where a run or a test is named.
      - layout runs 31 and 34; whole sign-off run 39 of layout run 34
        ended in SIGNOFF PASS, with IR drop 1.59% on VDD and 1.25% on VSS
        at the bumps (*Sign-off runs 38 and 39*), and again under the
-       release bars in run 41 (*Release runs 41 and 42*). Sign-off run 33 of
-       layout run 31 had failed ``electrical`` on one port buffer, which
-       layout run 34 keeps.
+       release bars in run 41 (*Release runs 41 and 42*); layout run 43
+       keeps the outline, and its sign-off run 45 passed with the record.
+       Sign-off run 33 of layout run 31 had failed ``electrical`` on one
+       port buffer, which layout runs 34 and 43 keep.
    * - F4
      - A note said that the FF Liberty has no A to Y arcs on XOR2x1,
        XOR2x2 and XNOR2x2, which would leave hold through them untimed

@@ -26,14 +26,14 @@ partition  swq_slice  u_slice_0 to u_slice_7 26,000 each  4 x fakeram7_64x256
                                                           (staging), 1 x
                                                           fakeram7_64x28
                                                           (process-ID table)
-top        swq_top    one                    44,273       the eight slices
+top        swq_top    one                    44,794       the eight slices
                                              synthesised
 ========== ========== ====================== ============ =====================
 
-The plan gave the top 18,000 cells. The synthesis of layout runs 31 and
-34 gives 44,273 at ``NUM_BATCHES`` 32, and sign-off's own synthesis in
-sign-off run 39 gives 44,265. The synthesised netlist of layout run 34
-holds 13,754 registers in the top; the counts below are its register
+The plan gave the top 18,000 cells. The synthesis of layout run 43 gives
+44,794 at ``NUM_BATCHES`` 32, and sign-off's own synthesis in sign-off
+run 45 gives 44,786. The synthesised netlist of layout run 43 holds
+13,754 registers in the top, as that of layout run 34 did; the counts below are its register
 cells grouped by the unit that their instance names start with.
 
 ======================================== ========= ==========================

@@ -383,8 +383,8 @@ above (sign-off run 32 of the slice and the flat timing of layout run
      - pass: none unknown in 500 core cycles
    * - sign-off, bench run ``mbist`` on the final netlist
      - slice: its final netlist (layout run 30) in place of slice 0,
-       sign-off runs 32, 35, 37 and 38; top: its final netlist of layout
-       run 34 with the slices from RTL, sign-off runs 36 and 39
+       sign-off runs 32, 35, 37, 38 and 44; top: its final netlist of
+       layout run 43 with the slices from RTL, sign-off run 45
      - One stuck bit planted in each of the 56 macros and a second one in
        every third macro, then a stuck bit in the process-ID tables of
        slices 0 and 3. Each macro's fail flag and first failing address
@@ -392,8 +392,8 @@ above (sign-off run 32 of the slice and the flat timing of layout run
        ``BIST_ADDR``. Also BIST under traffic and with a transfer held
        back, which must hold the run back.
      - pass from three random starts and from all ones (the gatesim
-       check passed 24 of 24 items at each level: slice run 38, top run
-       39, *Sign-off runs 38 and 39*)
+       check passed 24 of 24 items at each level: slice run 44, top run
+       45, *Layout run 43 and sign-off runs 44 and 45*)
 
 Each of the project's own checks above has a bad case that must make it
 fail with its own message. All four cases failed as required on the same
