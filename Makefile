@@ -119,6 +119,7 @@ include handoff.mk
 include signoff.mk
 include tests/proofs/proofs.mk
 include tools/mutant_proofs.mk
+include tools/bench_probe.mk
 
 # TESTBENCH
 # Lock, design, bench and mutant checks of both levels.

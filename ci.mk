@@ -30,6 +30,7 @@ ci:
 	$(call ci-step,early_top,early-top)
 	$(call ci-step,floorplan_check,slice-place check-floorplan)
 	$(call ci-step,xprop_check,xprop-check xprop-check-case)
+	$(call ci-step,bench_probe,bench-probe bench-probe-case)
 	@! grep -q '^FAIL' $(CI_LOGS)/steps.txt
 
 # TESTBENCH

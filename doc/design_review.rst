@@ -51,7 +51,9 @@ First review
        a line must not pass.
      - ``workload`` (``batch_expand_permille``); ``batch`` (engine stall
        in mid-batch); ``batch_order`` (a line behind a descriptor that
-       its queue accepted before the batch)
+       its queue accepted before the batch); ``beat_path`` (a line takes
+       the straight path while another slice holds descriptors), with
+       ``make bench-probe``
    * - R3
      - A second batch at the head of another queue of a slice blocked the
        first batch's lines or left as a plain descriptor, and its

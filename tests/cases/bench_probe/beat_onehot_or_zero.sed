@@ -1,0 +1,1 @@
+/assign beat_go = /s/~|(beat_onehot & waiting)/~|((beat_onehot | 8'd0) \& waiting)/
