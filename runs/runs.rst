@@ -39,6 +39,8 @@ record what                                     stage       WNS (ps)     TNS (ps
 13     flat timing of layout run 43             flat        +35.3        0          +5.4       (none)      (none)    (none)
 13     slice, run 44, release bars: PASS        signoff     +44.7        0          +7.4       (none)      0         30,773
 13     top, run 45, whole, record: PASS         signoff     +58.4        0          +8.0       (none)      0         81,243
+14     slice, run 48, release bars: PASS        signoff     +44.7        0          +7.4       (none)      0         30,773
+14     top, run 49, release bars: PASS          signoff     +58.4        0          +8.0       (none)      0         81,243
 ====== ======================================== =========== ============ ========== ========== =========== ========= ==============
 
 Cells are placed instances without fill and taps where the stage has them,
@@ -68,3 +70,7 @@ Records, in the order of their numbers:
   arbiter and the configuration master, their bench runs, the top laid
   out again, the project's own checks, the slice under the release bars
   and the top's whole run with the record
+- *Release runs 48 and 49*: ``make signoff`` as one command in a clean
+  clone, with both levels under the release bars on layout runs 30 and
+  43 (release 1.1), the project's own checks after them, and the bench
+  probe of the beat grant
