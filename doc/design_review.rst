@@ -374,7 +374,8 @@ finding is closed where a run or a test is named.
      - low
      - The interface's scan test section states the SRAM bypass image
        bit by bit, the process-ID table's and the staging buffer's write
-       data in capture, and the reset bypass. Its memory BIST section
+       data in capture, the control byte of a table lookup and of a
+       store read, and the reset bypass. Its memory BIST section
        states that BIST through the TAP needs only ``core_clk`` and
        ``tap_tck``, and what becomes of a ring request caught by a
        stopped ring clock. The scan-capture run no longer depends on the

@@ -332,8 +332,9 @@ request's address and write bit, and read data (0 for a write).
   takes that request in the same cycle, so the ring can never fill with
   requests that the stop has to pass on while its answer waits.
 - The stop judges a request when it takes it: one taken from 20 ns
-  after ``core_rst_n`` falls until 30 ns after it rises is answered
-  SLVERR with no effect, and one that it holds when ``core_rst_n`` falls
+  after ``core_rst_n`` falls until it rises is answered SLVERR with no
+  effect, one taken in the 30 ns after it rises is answered SLVERR with
+  no effect or served, and one that it holds when ``core_rst_n`` falls
   is answered SLVERR or served and may have taken effect. While a BIST
   run is in progress, requests to slice registers
   are answered with SLVERR and have no effect, and the top's registers
@@ -499,6 +500,12 @@ A process-ID lookup compares the table's read data in the cycle after the
 write entered the slice. When the slice takes no other write in that cycle
 the table's port is idle, with ``ce`` and ``we`` low and the address of the
 lookup, so entry *i* reads as the image with the control byte {0, 0, *i*}.
+For a store bank, that is the control byte on its port in the cycle after
+the read. That port is not always free: in that cycle the bank can make
+its next access, a read (``ce`` high) or a write (``ce`` and ``we``
+high), and the slot that an access addresses is not part of this
+interface. The byte of a store image is therefore not given here; every
+byte of the read carries the same one.
 The valid bits are flops and keep their values in scan mode. A dispatched
 descriptor read from the store carries header bits 55:49 as 0, and a line
 drained from the staging buffer carries the batch's own bits 48:16, as in
